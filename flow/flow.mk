@@ -1,0 +1,128 @@
+FLOW_MK_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+include $(FLOW_MK_DIR)/../tools/tools.mk
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE   ?= python3
+OPENROAD     ?= openroad
+
+# floorplan settings as the stock flow reads them
+CORE_WIDTH     ?= $(shell sed -n 's/^CORE_WIDTH *?= *//p' $(FLOW_MK_DIR)/config.mk)
+CORE_HEIGHT    ?= $(shell sed -n 's/^CORE_HEIGHT *?= *//p' $(FLOW_MK_DIR)/config.mk)
+FLOORPLAN_UTIL ?= $(shell sed -n 's/^FLOORPLAN_UTIL *?= *//p' $(FLOW_MK_DIR)/config.mk)
+MAX_ROUTING_LAYER ?= $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(FLOW_MK_DIR)/config.mk)
+
+# design: the RTL that design.json lists
+WFU_TOP          := wfu
+WFU_RTL_FILES    ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+WFU_RTL_INCLUDES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))' 2>/dev/null)
+
+WFU_SDC_FUNC  := constraints/wfu_func.sdc
+WFU_SDC_SHIFT := constraints/wfu_shift.sdc
+WFU_BUILD     := build/wfu
+WFU_SYNTH_DIR := $(WFU_BUILD)/synth
+WFU_RESULTS   := $(WFU_BUILD)/results/asap7/wfu/base
+WFU_FLOORPLAN_DEF  := $(WFU_BUILD)/floorplan/floorplan.def
+WFU_PLACED_DEF     := $(WFU_BUILD)/place/placed.def
+WFU_PLACED_NETLIST := $(WFU_BUILD)/place/placed.v
+WFU_SRAM_LIBS := $(foreach master,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+cell_libs      = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+WFU_CELL_LIBS := $(call cell_libs,SS)
+WFU_FAST_LIBS := $(call cell_libs,FF)
+WFU_TYPICAL_LIBS := $(call cell_libs,TT)
+WFU_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach master,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(master).lef)
+
+# the stock flow, driven with the project's settings; DONT_USE_CELLS goes on the command line,
+# where the platform can't overwrite it (DFFHQx4 has no scan twin)
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_MK_DIR)/config.mk) WORK_HOME=$(WFU_BUILD) FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=8 VERILOG_FILES="$(abspath $(WFU_RTL_FILES))" \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*' \
+  -o $(WFU_RESULTS)/1_1_yosys_canonicalize.rtlil
+
+# a stage is made again when a script that the stock flow does not track is newer than its result
+define stale
+	@for file in $(2); do \
+	  if [ -f $(WFU_RESULTS)/$(1) ] && [ $$file -nt $(WFU_RESULTS)/$(1) ]; then \
+	    echo "$$file changed: $(1) is made again"; rm -f $(WFU_RESULTS)/$(1); \
+	  fi; \
+	done
+endef
+
+.PHONY: synth floorplan place cts flow-check floorplan-check place-timing place-ir place-picture
+
+# synthesis at the slow corner
+synth: $(WFU_RESULTS)/1_2_yosys.v
+$(WFU_RESULTS)/1_2_yosys.v: $(WFU_RTL_FILES) $(WFU_SDC_FUNC) $(SYNTH_SCRIPT)
+	@test -n "$(strip $(WFU_RTL_FILES))" || (echo "design.json lists no RTL files"; exit 1)
+	mkdir -p $(WFU_SYNTH_DIR) $(WFU_RESULTS)
+	$(call synth_command,$(WFU_TOP),$(WFU_SDC_FUNC),$(WFU_RTL_FILES),$(WFU_RTL_INCLUDES),$(WFU_SYNTH_DIR)) \
+	  > $(WFU_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(WFU_SYNTH_DIR)/synth.log; exit 1)
+	cat $(WFU_SYNTH_DIR)/summary.txt
+	cp $(WFU_SDC_FUNC) $(WFU_RESULTS)/1_2_yosys.sdc
+	cp $(WFU_SYNTH_DIR)/$(WFU_TOP).v $@
+	rm -f $(WFU_RESULTS)/1_synth.odb
+
+# floorplan, macros, pins, taps and grid
+floorplan: synth
+	$(call stale,2_1_floorplan.odb,$(FLOW_MK_DIR)/scan_swap.tcl $(FLOW_MK_DIR)/plan.tcl $(FLOW_MK_DIR)/config.mk)
+	$(call stale,2_2_floorplan_macro.odb,$(FLOW_MK_DIR)/corridor.tcl $(FLOW_MK_DIR)/plan.tcl)
+	$(ORFS_MAKE) floorplan
+	mkdir -p $(dir $(WFU_FLOORPLAN_DEF))
+	if [ ! -f $(WFU_FLOORPLAN_DEF) ] || [ $(WFU_RESULTS)/2_floorplan.odb -nt $(WFU_FLOORPLAN_DEF) ]; then \
+	  ODB=$(WFU_RESULTS)/2_floorplan.odb DEF=$(WFU_FLOORPLAN_DEF) \
+	  $(OPENROAD_EXE) -exit -no_init $(FLOW_MK_DIR)/write_def.tcl > $(WFU_BUILD)/floorplan/write_def.log 2>&1; fi
+
+# global placement, scan stitch, pins, repair and detailed placement
+place: floorplan
+	$(call stale,3_1_place_gp_skip_io.odb,$(FLOW_MK_DIR)/scan_stitch.tcl)
+	$(call stale,3_5_place_dp.odb,$(FLOW_MK_DIR)/detail_place.tcl)
+	$(ORFS_MAKE) place
+	mkdir -p $(dir $(WFU_PLACED_DEF))
+	if [ ! -f $(WFU_PLACED_DEF) ] || [ $(WFU_RESULTS)/3_place.odb -nt $(WFU_PLACED_DEF) ]; then \
+	  ODB=$(WFU_RESULTS)/3_place.odb DEF=$(WFU_PLACED_DEF) NETLIST=$(WFU_PLACED_NETLIST) \
+	  $(OPENROAD_EXE) -exit -no_init $(FLOW_MK_DIR)/write_def.tcl > $(WFU_BUILD)/place/write_def.log 2>&1; fi
+
+# clock tree, with the constraints read again against it
+cts: place
+	$(call stale,4_1_cts.odb,$(FLOW_MK_DIR)/cts.tcl)
+	$(ORFS_MAKE) cts
+
+$(WFU_FLOORPLAN_DEF): floorplan ; @:
+$(WFU_PLACED_DEF) $(WFU_PLACED_NETLIST): place ; @:
+
+# worst paths at the slow corner after placement
+place-timing: place
+	WFU_RESULTS=$(WFU_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DIR=$(WFU_BUILD)/place \
+	  SLOW_LIBS="$(WFU_CELL_LIBS) $(WFU_SRAM_LIBS)" FAST_LIBS="$(WFU_FAST_LIBS) $(WFU_SRAM_LIBS)" \
+	  $(OPENROAD_EXE) -exit -no_init -threads 8 $(FLOW_MK_DIR)/report_timing.tcl \
+	  > $(WFU_BUILD)/place/timing.log 2>&1 || (tail -20 $(WFU_BUILD)/place/timing.log; exit 1)
+	cat $(WFU_BUILD)/place/timing_summary.txt
+
+# static drop of both rails after placement, at the typical corner and the planned power
+place-ir: place
+	SDC=$(WFU_SDC_FUNC) ODB=$(WFU_RESULTS)/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) POWER_MW=80 \
+	  TYPICAL_LIBS="$(WFU_TYPICAL_LIBS) $(WFU_SRAM_LIBS)" \
+	  $(OPENROAD_EXE) -exit -no_init -threads 8 $(FLOW_MK_DIR)/report_ir.tcl \
+	  > $(WFU_BUILD)/place/ir.log 2>&1 || (tail -20 $(WFU_BUILD)/place/ir.log; exit 1)
+	grep -E "^power|^Net  |Worstcase IR drop|Average IR drop|Percentage drop" $(WFU_BUILD)/place/ir.log
+
+# picture of the placed block
+place-picture: $(WFU_PLACED_DEF)
+	mkdir -p build/flow
+	QT_QPA_PLATFORM=offscreen WFU_LEFS="$(WFU_LEFS)" DEF=$(WFU_PLACED_DEF) IMAGE=build/flow/place.png \
+	  $(OPENROAD) -exit -no_init -no_splash $(FLOW_MK_DIR)/picture.tcl > build/flow/picture.log 2>&1
+
+# ci checks on the placed block
+flow-check: $(WFU_PLACED_DEF)
+	WFU_LEFS="$(WFU_LEFS)" WFU_LIBS="$(WFU_CELL_LIBS) $(WFU_SRAM_LIBS)" OPENROAD=$(OPENROAD) \
+	  $(PYTHON_EXE) scripts/check_flow.py $(WFU_PLACED_DEF) $(WFU_SDC_FUNC) $(WFU_SDC_SHIFT)
+
+floorplan-check: $(WFU_PLACED_DEF) $(WFU_FLOORPLAN_DEF)
+	WFU_LEFS="$(WFU_LEFS)" FLOORPLAN_DEF=$(WFU_FLOORPLAN_DEF) PLACED_DEF=$(WFU_PLACED_DEF) \
+	  CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) FLOORPLAN_UTIL=$(FLOORPLAN_UTIL) \
+	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
