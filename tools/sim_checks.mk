@@ -1,0 +1,7 @@
+# four-state simulation for the reset check; the simulator compiles and runs in one call,
+# starts every variable at X and exits 1 on $error
+SIM_CHECK_THREADS ?= 4
+
+# simulation of top $(1) over files $(2)
+sim_check_command = $(SIM_EXE) sim $(SIM_OPTIONS) --threads $(SIM_CHECK_THREADS) \
+  --build-threads $(SIM_CHECK_THREADS) --top $(1) $(2)
