@@ -1,0 +1,116 @@
+ifndef WFU_TOP
+include flow/flow.mk
+endif
+include tools/sim_checks.mk
+
+SIMCHECKS_DIR := build/simchecks
+VERILATOR     ?= verilator
+SIM_MODELS    := sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeram7_256x32.v sim/ICGx2_ASAP7_75t_R.v
+
+.PHONY: simchecks scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest
+
+simchecks: scan-shift reset-xcheck
+
+# scan shift through every chain of the latest stitched netlist
+SCAN_NETLIST      ?= $(WFU_PLACED_NETLIST)
+SCAN_CHAIN_REPORT ?= $(WFU_BUILD)/reports/asap7/wfu/base/scan_chains.txt
+SCAN_RUN          ?= scan_place
+SCAN_THREADS      ?= 4
+SCAN_TIMEOUT_S    ?= 120
+STDCELL_MODELS    := $(PLATFORM_DIR)/verilog/stdcell
+CELL_GROUPS       := AO INVBUF OA SIMPLE
+
+# The kit's models are written for RVT only; the LVT and SLVT cells get run-time copies under
+# new names. Scan flops come from tests/scan_cells.v and the clock gate from sim/. The C++ is
+# built unoptimized and split finely: an optimized build took eight minutes, this one takes
+# about fifteen seconds.
+SCAN_VERILATOR_FLAGS := --binary --timing -j $(SCAN_THREADS) --build-jobs $(SCAN_THREADS) \
+  --timescale 1ns/1ps --x-initial fast --x-assign fast --output-split 20000 --output-split-cfuncs 2000 \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+# netlist $(1) and stitch report $(2), run in folder $(3)
+define scan_shift_run
+	@test -s $(1) || (echo "SCAN FAIL: no netlist $(1)"; exit 1)
+	@test -s $(2) || (echo "SCAN FAIL: no chain report $(2)"; exit 1)
+	@test ! $(2) -nt $(1) || (echo "SCAN FAIL: $(2) is newer than $(1); the layout has not finished"; exit 1)
+	rm -rf $(3) && mkdir -p $(3)/cells
+	cp $(1) $(3)/netlist.v
+	cp $(2) $(3)/scan_chains.txt
+	for group in $(CELL_GROUPS); do \
+	  model=$$(ls $(STDCELL_MODELS)/asap7sc7p5t_$${group}_RVT_TT_*.v) || exit 1; \
+	  for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(3)/cells/$${group}_$$vt.v; done; \
+	done
+	$(PYTHON_EXE) scripts/scan_chains.py $(3)/netlist.v $(3)/scan_chains.txt $(3) > $(3)/trace.log \
+	  || touch $(3)/trace.failed; cat $(3)/trace.log
+	$(VERILATOR) $(SCAN_VERILATOR_FLAGS) --top-module scan_shift_tb -Mdir $(3)/obj -o scan_shift_tb \
+	  tests/scan_shift_tb.sv $(3)/netlist.v $(foreach group,$(CELL_GROUPS),$(wildcard $(STDCELL_MODELS)/asap7sc7p5t_$(group)_RVT_TT_*.v)) \
+	  $(3)/cells/*.v tests/scan_cells.v $(SIM_MODELS) > $(3)/build.log 2>&1 || (tail -20 $(3)/build.log; exit 1)
+	timeout $(SCAN_TIMEOUT_S) $(3)/obj/scan_shift_tb +chains=$(3)/chains.hex > $(3)/shift.log 2>&1; \
+	  echo $$? > $(3)/shift.status
+endef
+
+SCAN_DIR := $(SIMCHECKS_DIR)/$(SCAN_RUN)
+
+scan-shift:
+	$(call scan_shift_run,$(SCAN_NETLIST),$(SCAN_CHAIN_REPORT),$(SCAN_DIR))
+	@grep -E "^(both|core_clk|fab_clk|SCAN) " $(SCAN_DIR)/shift.log; \
+	  if [ -f $(SCAN_DIR)/trace.failed ]; then echo "SCAN FAIL: the netlist's chains differ from the stitch report"; exit 1; fi; \
+	  test "$$(cat $(SCAN_DIR)/shift.status)" = 0 && grep -q "^SCAN PASS" $(SCAN_DIR)/shift.log \
+	  || (echo "SCAN FAIL: see $(SCAN_DIR)/shift.log"; exit 1)
+
+# The same check on a copy of the netlist with four faults must fail on exactly these chains:
+# chain 3 one flop short, chain 7 open, and a flop each of chains 10 and 16 on the other's clock.
+# The exchanged clocks pass with both clocks running, and fail when each clock shifts alone.
+SCAN_FAULTS := bypass:3:100 open:7:200 clocks:10:300:16:30
+SCAN_FAULT_RESULTS := both 3,both 7,core_clk 10,core_clk 3,core_clk 7,fab_clk 16
+SCAN_FAULT_TRACES := 10,16,3,7
+
+scan-shift-selftest:
+	@test -s $(SCAN_NETLIST) || (echo "SCAN FAIL: no netlist $(SCAN_NETLIST)"; exit 1)
+	mkdir -p $(SIMCHECKS_DIR)
+	$(PYTHON_EXE) scripts/scan_break.py $(SCAN_NETLIST) $(SIMCHECKS_DIR)/scan_faults.v $(SCAN_FAULTS)
+	$(call scan_shift_run,$(SIMCHECKS_DIR)/scan_faults.v,$(SCAN_CHAIN_REPORT),$(SIMCHECKS_DIR)/scan_faults)
+	@dir=$(SIMCHECKS_DIR)/scan_faults; grep -E "FAIL" $$dir/shift.log; \
+	  results=$$(grep -E "^(both|core_clk|fab_clk) .*FAIL" $$dir/shift.log | awk '{print $$1, $$3}' | LC_ALL=C sort | paste -sd,); \
+	  traces=$$(grep -oE "^TRACE FAIL chain [0-9]+" $$dir/trace.log | awk '{print $$4}' | LC_ALL=C sort | paste -sd,); \
+	  echo "failed results: $$results"; echo "failed traces: $$traces"; \
+	  test "$$(cat $$dir/shift.status)" != 0 && test -f $$dir/trace.failed \
+	  && test "$$results" = "$(SCAN_FAULT_RESULTS)" && test "$$traces" = "$(SCAN_FAULT_TRACES)" \
+	  && echo "SCAN SELFTEST PASS: the faults were found" \
+	  || (echo "SCAN SELFTEST FAIL: expected results $(SCAN_FAULT_RESULTS) and traces $(SCAN_FAULT_TRACES)"; exit 1)
+
+# four-state reset check on the RTL
+XCHECK_DIR       := $(SIMCHECKS_DIR)/xcheck
+XCHECK_TIMEOUT_S ?= 300
+
+# RTL files $(1), run in folder $(2)
+define reset_xcheck_run
+	@test -n "$(strip $(1))" || (echo "XCHECK FAIL: design.json lists no RTL files"; exit 1)
+	rm -rf $(2) && mkdir -p $(2)
+	timeout $(XCHECK_TIMEOUT_S) $(call sim_check_command,reset_xcheck_tb,$(addprefix -I,$(WFU_RTL_INCLUDES)) \
+	  $(1) $(SIM_MODELS) tests/reset_xcheck_tb.sv) \
+	  > $(2)/sim.log 2>&1; echo $$? > $(2)/sim.status
+	@grep -E "XCHECK" $(2)/sim.log || true
+endef
+
+reset-xcheck:
+	$(call reset_xcheck_run,$(WFU_RTL_FILES),$(XCHECK_DIR))
+	@test "$$(cat $(XCHECK_DIR)/sim.status)" = 0 && grep -q "^XCHECK PASS" $(XCHECK_DIR)/sim.log \
+	  || (echo "XCHECK FAIL: see $(XCHECK_DIR)/sim.log"; exit 1)
+
+# The same check on a copy of the RTL whose read pipeline in the commit block has lost its
+# reset must report cor_valid unknown.
+XCHECK_FAULT_DIR := $(SIMCHECKS_DIR)/xcheck_fault
+XCHECK_FAULT_RTL := $(addprefix $(XCHECK_FAULT_DIR)/,$(WFU_RTL_FILES))
+
+reset-xcheck-selftest:
+	rm -rf $(XCHECK_FAULT_DIR) && mkdir -p $(XCHECK_FAULT_DIR)
+	cp --parents $(WFU_RTL_FILES) $(XCHECK_FAULT_DIR)/
+	sed -i "s/flight_q <= '0;/flight_q <= flight_q;/" $(XCHECK_FAULT_DIR)/rtl/wfu_commit.sv
+	@test "$$(diff rtl/wfu_commit.sv $(XCHECK_FAULT_DIR)/rtl/wfu_commit.sv | grep -c '^>')" = 1 \
+	  || (echo "XCHECK SELFTEST FAIL: the reset of flight_q was not found"; exit 1)
+	$(call reset_xcheck_run,$(XCHECK_FAULT_RTL),$(XCHECK_FAULT_DIR)/run)
+	@test "$$(cat $(XCHECK_FAULT_DIR)/run/sim.status)" != 0 && grep -q "cor_valid is x" $(XCHECK_FAULT_DIR)/run/sim.log \
+	  && echo "XCHECK SELFTEST PASS: the missing reset was found" \
+	  || (echo "XCHECK SELFTEST FAIL: cor_valid was not reported unknown"; exit 1)
