@@ -40,7 +40,7 @@ export MAX_ROUTING_LAYER  = M7
 
 # macros
 export MACRO_PLACEMENT_TCL  = $(FLOW_SETTINGS_DIR)/macros.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_SETTINGS_DIR)/corridor.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SETTINGS_DIR)/blockages.tcl
 export MACRO_PLACE_HALO     = 0.5 0.5
 
 # taps and power grid
@@ -57,14 +57,10 @@ export PLACE_DENSITY  = 0.62
 export IO_PLACER_H    = M4
 export IO_PLACER_V    = M5
 
-# clock tree
-# timing is repaired in POST_CTS_TCL, after the constraints are read again against the tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_SETTINGS_DIR)/cts.tcl
-export WFU_SDC                = $(SDC_FILE)
-
-# final report
-export PRE_FINAL_REPORT_TCL = $(FLOW_SETTINGS_DIR)/final_report.tcl
+# clock tree, routing and finishing
+include $(FLOW_SETTINGS_DIR)/cts.mk
+include $(FLOW_SETTINGS_DIR)/route.mk
+include $(FLOW_SETTINGS_DIR)/eco.mk
 
 # every stage
 export SKIP_REPORT_METRICS = 1

@@ -1,3 +1,58 @@
+source [file join [file dirname [info script]] clock_tree.tcl]
+set block [ord::get_db_block]
+
+# each SRAM clock joins the register leaf whose driver lies nearest its pin, one SRAM to a leaf.
+# A leaf chosen among the bank's own registers lay up to 73 um away for the syndrome banks, whose
+# address registers sit by the crossbar, and that wire took the leaf's slew to 130 ps at the
+# typical corner. The leaves are balanced, so any leaf near the pin gives the same arrival.
+set leaves [clock_tree::nets core_clk]
+set leaf_drivers {}
+dict for {leaf kind} $leaves {
+  if {$kind ne "leaf"} continue
+  set driver [clock_tree::driver [$block findNet $leaf]]
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found x y
+  dict set leaf_drivers $leaf [list $x $y]
+}
+set taken {}
+set report [open $::env(REPORTS_DIR)/sram_clock_leaves.txt w]
+dict for {name old_net} $::sram_clock_nets {
+  set sram [$block findInst $name]
+  set clock_pin [$sram findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best ""
+  dict for {leaf xy} $leaf_drivers {
+    if {[dict exists $taken $leaf]} continue
+    lassign $xy x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "no free register leaf for the clock of $name" }
+  set sinks [llength [[$block findNet $best] getITerms]]
+  $clock_pin connect [$block findNet $best]
+  dict set taken $best $name
+  puts $report [format "%-36s %-40s %4d pins %7.1f um" $name $best $sinks \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+close $report
+
+# trunks at double spacing; the kit's width tables allow no double width (M4 takes 0.024 or
+# 0.12 um), and the router wrote such wires back at the least width without the spacing
+create_ndr -name clock_trunk -spacing *2
+set trunks 0
+foreach port {core_clk fab_clk} {
+  dict for {net kind} [clock_tree::nets $port] {
+    if {$kind eq "trunk"} {
+      assign_ndr -ndr clock_trunk -net $net
+      incr trunks
+    }
+  }
+}
+puts "clock trunks with the double rule: $trunks"
+
 # port budgets count from the mean clock arrival at the registers, which exists only now, so
 # the constraints are read again before timing repair
 set ::clock_tree_built 1

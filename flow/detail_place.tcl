@@ -1,5 +1,5 @@
 # the legalizer takes a partial blockage for a hard one and then fails on the taps under it,
-# so the eco corridor becomes a soft blockage once global placement has kept it sparse
+# so the eco corridor and the crossbar band become soft once global placement has kept them sparse
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {

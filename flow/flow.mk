@@ -25,6 +25,11 @@ WFU_RESULTS   := $(WFU_BUILD)/results/asap7/wfu/base
 WFU_FLOORPLAN_DEF  := $(WFU_BUILD)/floorplan/floorplan.def
 WFU_PLACED_DEF     := $(WFU_BUILD)/place/placed.def
 WFU_PLACED_NETLIST := $(WFU_BUILD)/place/placed.v
+WFU_LOGS      := $(WFU_BUILD)/logs/asap7/wfu/base
+WFU_REPORTS   := $(WFU_BUILD)/reports/asap7/wfu/base
+WFU_FINAL     := $(WFU_BUILD)/final
+WFU_FINAL_DEF := $(WFU_FINAL)/final.def
+WFU_FINAL_GDS := $(WFU_FINAL)/final.gds
 WFU_SRAM_LIBS := $(foreach master,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
 cell_libs      = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
@@ -52,7 +57,8 @@ define stale
 	done
 endef
 
-.PHONY: synth floorplan place cts flow-check floorplan-check place-timing place-ir place-picture
+.PHONY: synth floorplan place cts route eco final flow-check floorplan-check place-timing place-ir place-picture \
+  clock-check utilization-check vt-check layout-picture
 
 # synthesis at the slow corner
 synth: $(WFU_RESULTS)/1_2_yosys.v
@@ -69,7 +75,7 @@ $(WFU_RESULTS)/1_2_yosys.v: $(WFU_RTL_FILES) $(WFU_SDC_FUNC) $(SYNTH_SCRIPT)
 # floorplan, macros, pins, taps and grid
 floorplan: synth
 	$(call stale,2_1_floorplan.odb,$(FLOW_MK_DIR)/scan_swap.tcl $(FLOW_MK_DIR)/plan.tcl $(FLOW_MK_DIR)/config.mk)
-	$(call stale,2_2_floorplan_macro.odb,$(FLOW_MK_DIR)/corridor.tcl $(FLOW_MK_DIR)/plan.tcl)
+	$(call stale,2_2_floorplan_macro.odb,$(FLOW_MK_DIR)/blockages.tcl $(FLOW_MK_DIR)/plan.tcl)
 	$(ORFS_MAKE) floorplan
 	mkdir -p $(dir $(WFU_FLOORPLAN_DEF))
 	if [ ! -f $(WFU_FLOORPLAN_DEF) ] || [ $(WFU_RESULTS)/2_floorplan.odb -nt $(WFU_FLOORPLAN_DEF) ]; then \
@@ -86,13 +92,37 @@ place: floorplan
 	  ODB=$(WFU_RESULTS)/3_place.odb DEF=$(WFU_PLACED_DEF) NETLIST=$(WFU_PLACED_NETLIST) \
 	  $(OPENROAD_EXE) -exit -no_init $(FLOW_MK_DIR)/write_def.tcl > $(WFU_BUILD)/place/write_def.log 2>&1; fi
 
-# clock tree, with the constraints read again against it
+# clock tree, SRAM clock leaves, trunk rules and timing repair
 cts: place
-	$(call stale,4_1_cts.odb,$(FLOW_MK_DIR)/cts.tcl)
+	$(call stale,4_1_cts.odb,$(FLOW_MK_DIR)/cts.mk $(FLOW_MK_DIR)/cts_prepare.tcl $(FLOW_MK_DIR)/cts.tcl $(FLOW_MK_DIR)/clock_tree.tcl)
 	$(ORFS_MAKE) cts
+
+# global route with repair, detailed route, decaps and fillers; the router's result stops at
+# 5_3_fillcell.odb, and the eco step makes 5_route.odb from it
+route: cts
+	$(call stale,5_1_grt.odb,$(FLOW_MK_DIR)/route.mk $(FLOW_MK_DIR)/global_route_prepare.tcl $(FLOW_MK_DIR)/global_route.tcl)
+	$(call stale,5_2_route.odb,$(FLOW_MK_DIR)/decap.tcl)
+	$(ORFS_MAKE) $(WFU_RESULTS)/5_3_fillcell.odb $(WFU_RESULTS)/5_route.sdc
+
+# timing repair on the routed database, where extracted slack still misses
+eco: route
+	$(call stale,5_route.odb,$(FLOW_MK_DIR)/eco.mk $(FLOW_MK_DIR)/eco.tcl)
+	if [ ! -f $(WFU_RESULTS)/5_route.odb ] || [ $(WFU_RESULTS)/5_3_fillcell.odb -nt $(WFU_RESULTS)/5_route.odb ]; then \
+	  $(ORFS_MAKE) run RUN_SCRIPT=$(abspath $(FLOW_MK_DIR)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+	  || (tail -20 $(WFU_LOGS)/5_4_eco.log; exit 1); fi
+	tail -4 $(WFU_REPORTS)/eco.txt
+
+# final report, GDS merge, and the DEF and GDS for sign-off
+final: eco
+	$(ORFS_MAKE) finish
+	mkdir -p $(WFU_FINAL)
+	cp -u $(WFU_RESULTS)/6_final.def $(WFU_FINAL_DEF)
+	cp -u $(WFU_RESULTS)/6_final.gds $(WFU_FINAL_GDS)
+	cp -u $(WFU_RESULTS)/6_final.v $(WFU_FINAL)/final.v
 
 $(WFU_FLOORPLAN_DEF): floorplan ; @:
 $(WFU_PLACED_DEF) $(WFU_PLACED_NETLIST): place ; @:
+$(WFU_FINAL_DEF) $(WFU_FINAL_GDS): final ; @:
 
 # worst paths at the slow corner after placement
 place-timing: place
@@ -126,3 +156,30 @@ floorplan-check: $(WFU_PLACED_DEF) $(WFU_FLOORPLAN_DEF)
 	  CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) FLOORPLAN_UTIL=$(FLOORPLAN_UTIL) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# checks of the routed block that the sign-off leaves to the project
+# clock tree: the plan's targets at the slow and fast corners, on extracted parasitics
+CLOCK_CHECK = WFU_LEFS="$(WFU_LEFS)" DEF=$(WFU_FINAL_DEF) SDC=$(WFU_SDC_FUNC) \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MAX_INSERTION_PS=300 MAX_SKEW_PS=50 \
+  $(OPENROAD) -exit -no_init -no_splash -threads 8 scripts/check_clock_tree.tcl
+clock-check: $(WFU_FINAL_DEF)
+	CORNER=slow LIBS="$(WFU_CELL_LIBS) $(WFU_SRAM_LIBS)" $(CLOCK_CHECK) > $(WFU_FINAL)/clock_slow.log 2>&1; \
+	  status=$$?; grep -E "^(corner|macro|FAIL|pass|Error)" $(WFU_FINAL)/clock_slow.log; test $$status = 0
+	CORNER=fast LIBS="$(WFU_FAST_LIBS) $(WFU_SRAM_LIBS)" $(CLOCK_CHECK) > $(WFU_FINAL)/clock_fast.log 2>&1; \
+	  status=$$?; grep -E "^(corner|macro|FAIL|pass|Error)" $(WFU_FINAL)/clock_fast.log; test $$status = 0
+
+# the outline's utilization (cells and macros over the core) may grow 7 points over the
+# floorplan's 53% through the tree, repair and routing
+utilization-check: $(WFU_FINAL_DEF)
+	WFU_LEFS="$(WFU_LEFS)" DEF=$(WFU_FINAL_DEF) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) MAX_UTIL=60 \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_utilization.tcl
+
+vt-check: $(WFU_FINAL_DEF)
+	WFU_LEFS="$(WFU_LEFS)" DEF=$(WFU_FINAL_DEF) MAX_SLVT_PCT=25 \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_vt_share.tcl
+
+# picture of the routed block
+layout-picture: $(WFU_FINAL_DEF)
+	mkdir -p build/flow
+	QT_QPA_PLATFORM=offscreen WFU_LEFS="$(WFU_LEFS)" DEF=$(WFU_FINAL_DEF) IMAGE=doc/layout.png RESOLUTION=0.34 HIDE="M8 M9 V7 V8" \
+	  $(OPENROAD) -exit -no_init -no_splash $(FLOW_MK_DIR)/picture.tcl > build/flow/layout_picture.log 2>&1

@@ -1,10 +1,15 @@
-# picture of a DEF for the open viewer; WFU_LEFS, DEF and IMAGE come from the environment
+# picture of a DEF for the open viewer; WFU_LEFS, DEF, IMAGE and optionally RESOLUTION
+# (um a pixel) and HIDE (layers) come from the environment
 foreach lef $::env(WFU_LEFS) { read_lef $lef }
 read_def $::env(DEF)
 
-# the mesh on M8 and M9 would hide the cells
+# the mesh on M8 and M9 would hide the cells, and by default the upper straps too
+set hidden {M6 M7 M8 M9 V5 V6 V7 V8}
+if {[info exists ::env(HIDE)]} { set hidden $::env(HIDE) }
 set options {}
-foreach layer {M6 M7 M8 M9 V5 V6 V7 V8} {
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.1 {*}$options $::env(IMAGE)
+set resolution 0.1
+if {[info exists ::env(RESOLUTION)]} { set resolution $::env(RESOLUTION) }
+save_image -resolution $resolution {*}$options $::env(IMAGE)

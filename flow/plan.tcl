@@ -8,10 +8,15 @@ namespace eval plan {
   variable boundary_west 15.0
   variable corridor_height 12.0
   variable corridor_density 40
+  variable band_height 16.0
+  variable band_density 45
   # pins stay this far from a macro's corner
   variable pin_clearance 4.0
   # macro pins sit on M4 tracks when the macro's y is a multiple of this
   variable y_step 0.048
+  # stacked banks stand two M4 tracks apart: the lowest read pin of the upper bank lies 0.048 um
+  # above its edge, and wide metal (the lower bank's obstruction) needs 0.072
+  variable stack_gap 0.096
 
   variable sizes {
     syndrome {fakeram_256x128 16.72 84.0 8}
@@ -48,6 +53,7 @@ namespace eval plan {
     variable north_inset
     variable channel
     variable boundary_west
+    variable stack_gap
     lassign [core] x0 y0 x1 y1
     set places {}
 
@@ -71,10 +77,10 @@ namespace eval plan {
     }
     set top [snap_down [expr {$y1 - $north_inset - $height}]]
     for {set index 0} {$index < $count} {incr index} {
-      set y [expr {$top - ($index / 2) * $height}]
+      set y [expr {$top - ($index / 2) * ($height + $stack_gap)}]
       dict set places match $index [list [expr {$x + ($index % 2) * ($width + $channel)}] $y [expr {$index % 2 ? "R0" : "MY"}]]
     }
-    set match_bottom [expr {$top - $height}]
+    set match_bottom [expr {$top - ($count / 2 - 1) * ($height + $stack_gap)}]
 
     # boundary banks: two pairs on the south edge, back to back
     lassign [size boundary] master width height count

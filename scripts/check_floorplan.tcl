@@ -97,6 +97,8 @@ verdict "macro orientation" $problems
 # below the north edge; no macro in the eco corridor, which carries a placement blockage
 set channel 15.0
 set flush 0.06
+# stacked banks keep two M4 tracks between them for the lowest pin of the upper one
+set stack_gap 0.1
 set problems {}
 set match_north {}
 proc pin_side {inst} { expr {[$inst getOrient] eq "MY" ? "east" : "west"} }
@@ -129,7 +131,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     set dy [microns [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]]
     set pair "[plain_name [$first getName]] and [plain_name [$second getName]]"
     if {$dx >= $channel || $dy >= $channel} continue
-    if {$dx < 0 && $dy >= 0 && $dy <= $flush} continue
+    if {$dx < 0 && $dy >= 0 && $dy <= $stack_gap} continue
     if {$dy < 0 && $dx >= 0 && $dx <= $flush} {
       set left [expr {[$a xMin] < [$b xMin] ? $first : $second}]
       set right [expr {$left eq $first ? $second : $first}]

@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] plan.tcl]
+lassign [plan::core] x0 y0 x1 y1
+set places [plan::layout]
+
+# eco corridor on the east half of the south edge
+# a partial blockage keeps global placement sparse there, so that a later revision can add
+# cells and move the correction pins without disturbing the rest
+create_blockage -region [list [expr {($x0 + $x1) / 2}] $y0 $x1 [expr {$y0 + $plan::corridor_height}]] \
+  -max_density $plan::corridor_density
+
+# crossbar band under the middle bank pairs, and the read-data halves of their channels
+# the read buses converge here and the M5 strap vias take M4 tracks, so global routing
+# overflowed at full density, under the banks and where the read data leaves the pins;
+# partial blockages spread the select trees and the read registers
+lassign [plan::size syndrome] master width height
+set band_top [dict get $places bank_row_bottom]
+set band_left [lindex [dict get $places syndrome 2] 0]
+set band_right [expr {[lindex [dict get $places syndrome 5] 0] + $width}]
+create_blockage -region [list $band_left [expr {$band_top - $plan::band_height}] $band_right $band_top] \
+  -max_density $plan::band_density
+foreach {west east} {2 3 4 5} {
+  set channel_left [expr {[lindex [dict get $places syndrome $west] 0] + $width}]
+  set channel_right [lindex [dict get $places syndrome $east] 0]
+  create_blockage -region [list $channel_left $band_top $channel_right [expr {$band_top + $height / 2}]] \
+    -max_density $plan::band_density
+}
