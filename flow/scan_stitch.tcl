@@ -78,10 +78,13 @@ foreach inst [$block getInsts] {
 
 # synchronizer first stages and their second stages
 set follower {}
+# a first stage fed by a reset port is found by its synchronizer's name, because its source is no flop
 foreach inst $flops {
   set source [scan_source_flop [[$inst findITerm D] getNet]]
-  if {$source eq "" || ![dict exists $domain [$source getName]]} continue
-  if {[dict get $domain [$source getName]] eq [dict get $domain [$inst getName]]} continue
+  if {![regexp {_sync\.stage1\M} [$inst getName]]} {
+    if {$source eq "" || ![dict exists $domain [$source getName]]} continue
+    if {[dict get $domain [$source getName]] eq [dict get $domain [$inst getName]]} continue
+  }
   set first [$inst getName]
   set second [scan_next_flop [[$inst findITerm QN] getNet]]
   if {$second eq ""} { error "synchronizer stage $first has no second stage" }

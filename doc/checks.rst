@@ -1,0 +1,197 @@
+Simulation checks
+=================
+
+Two simulations of the project's own cover what the sign-off command leaves
+out: shifting through the scan chains of the stitched netlist, and the values
+of the control outputs after reset in four states. Both are make targets in
+``scripts/simchecks.mk``. A check passes only on its pass line and exit code
+0. A missing input, a failed build, a crash or a time-out fails it.
+
+Scan shift
+----------
+
+Every flop of the placed block is an ASAP7 scan flop (``SDFHx1`` to
+``SDFHx3``), which has only a QN output, so each flop inverts the shifted
+data. The flops are stitched by location into 17 chains from ``scan_in[c]``
+to ``scan_out[c]``. Repair may add buffers and inverters between the flops.
+
+=======  ============  ============================
+Chains   Clock         Length in the current layout
+=======  ============  ============================
+0 to 15  ``core_clk``  657 or 658 flops
+16       ``fab_clk``   67 flops
+=======  ============  ============================
+
+The check first traces the netlist. ``scripts/scan_chains.py`` follows each
+chain back from its ``scan_out`` port through buffers and inverters to its
+``scan_in`` port. It compares the length, the clock of every flop and the
+first and last flop with the stitch report (``scan_chains.txt``), requires
+every scan flop to sit on exactly one chain, and counts the inversions
+between the ports. Any difference fails the check.
+
+The netlist is then simulated in Verilator, in two states and without delays,
+with ``scan_en`` high and both clocks at the shift period of 10 ns. Every
+chain gets its own pseudo-random sequence for twice the longest chain plus 64
+cycles (1,380 cycles now). The sequence is shifted three times:
+
+#. with both clocks running;
+#. with ``core_clk`` alone, ``fab_clk`` held low;
+#. with ``fab_clk`` alone, ``core_clk`` held low.
+
+In each pass, every chain whose clock runs must return its sequence at
+``scan_out`` after exactly its reported length in cycles, true or inverted as
+the trace counted. The first match over all delays is taken, so a chain that
+is one flop short is reported with its real length. Every chain whose clock
+is stopped must hold ``scan_out`` steady. A flop on the wrong clock shifts
+correctly in the first pass, because both clocks have the same edges, and
+fails in one of the other two.
+
+The combinational cells use the kit's Verilog models from
+``$FLOW_HOME/platforms/asap7/verilog/stdcell``. The kit gives them for RVT
+only, so the LVT and SLVT names are served by copies that are renamed at run
+time in the run folder. The kit's scan flop models update from a table
+primitive in the active region. Without delays a flop then takes its
+neighbour's new value on the same edge, and the chains appeared half as long
+as they are. The scan flops therefore come from ``tests/scan_cells.v``, with
+the kit's function and a nonblocking update. The clock gate and the SRAMs use
+the models in ``sim/``.
+
+Run it from the repository's root:
+
+.. code-block:: sh
+
+   make scan-shift
+   make scan-shift SCAN_NETLIST=NETLIST.v SCAN_RUN=NAME
+
+``SCAN_NETLIST`` defaults to the placed netlist and ``SCAN_CHAIN_REPORT`` to
+the flow's ``scan_chains.txt``. Both are copied into
+``build/simchecks/SCAN_RUN/`` first, and a report newer than the netlist fails
+the check, because the layout is then still running. The folder holds the
+trace (``trace.log``), the Verilator build (``build.log``) and the passes
+(``shift.log``). A run takes about 85 seconds with 4 threads, of which
+Verilator's conversion of the netlist takes about 60.
+
+``make scan-shift-selftest`` runs the same check on a copy of the netlist with
+four faults, made by ``scripts/scan_break.py``, and passes only if exactly
+the expected results fail.
+
+=========================================  ==================================
+Fault in the copy                          Expected failures
+=========================================  ==================================
+chain 3 skips its flop 100                 The trace counts 657 flops against
+                                           658. Passes 1 and 2 find the
+                                           sequence after 657 cycles.
+SI of flop 200 of chain 7 tied low         The trace finds no driver. Passes
+                                           1 and 2 never see the sequence.
+flop 300 of chain 10 and flop 30 of        The trace finds both clocks on
+chain 16 exchange their clocks             each chain. Pass 1 passes, pass 2
+                                           fails chain 10 and pass 3 fails
+                                           chain 16.
+=========================================  ==================================
+
+Result on the placed netlist, run ``scan_place``: 10,592 scan flops, all on a
+chain, and every chain passes the trace and all three passes. The inverters
+column counts the inverting cells on the path other than the flops, and the
+``scan_out`` column gives its polarity against ``scan_in``.
+
+=====  ============  =====  =========  ============  ======
+Chain  Clock         Flops  Inverters  ``scan_out``  Result
+=====  ============  =====  =========  ============  ======
+0      ``core_clk``  658    12         true          pass
+1      ``core_clk``  658    24         true          pass
+2      ``core_clk``  657    36         inverted      pass
+3      ``core_clk``  658    34         true          pass
+4      ``core_clk``  658    12         true          pass
+5      ``core_clk``  658    16         true          pass
+6      ``core_clk``  658    14         true          pass
+7      ``core_clk``  658    42         true          pass
+8      ``core_clk``  657    92         inverted      pass
+9      ``core_clk``  658    156        true          pass
+10     ``core_clk``  658    218        true          pass
+11     ``core_clk``  658    204        true          pass
+12     ``core_clk``  658    250        true          pass
+13     ``core_clk``  657    102        inverted      pass
+14     ``core_clk``  658    102        true          pass
+15     ``core_clk``  658    48         true          pass
+16     ``fab_clk``   67     0          inverted      pass
+=====  ============  =====  =========  ============  ======
+
+The self-test, run ``scan_faults``, failed exactly the results in the fault
+table, so it passed.
+
+Reset in four states
+--------------------
+
+The reset check simulates the RTL in the simulator in four states, so that
+every register and memory word starts unknown. The SRAMs use the models in
+``sim/``, whose output is unknown after an edge with chip enable low. The
+clocks run at their functional periods, 1.111 ns and 2.0 ns, with the fabric
+clock offset by 0.373 ns so that its edges drift against the core's.
+
+Both resets are low from time zero and are held for their specified minimum.
+``core_rst_n`` rises a third of a cycle after the 16th ``core_clk`` edge.
+``fab_rst_n`` rises at the 4th ``fab_clk`` edge. Inputs that no handshake
+qualifies are driven unknown: ``ing_data``, ``ing_patch``, ``ing_round`` and
+``ing_last`` between beats, and the address-phase and write-data signals of
+the bus outside their phases. The bus has the unit as its only slave, so
+``ahb_hready`` is ``ahb_hreadyout``.
+
+After both releases the testbench (``tests/reset_xcheck_tb.sv``) makes these
+accesses and beats:
+
+* reads of ``ID``, ``IRQ_ENABLE``, ``CTRL`` and ``STATUS``, writes of
+  ``IRQ_ENABLE`` (all three bits) and ``CTRL``, and a byte read of ``ID``,
+  which must be answered with ERROR;
+* in parallel, a stream of five rounds on patch 0 with a few detection
+  events, and a beat with patch tag 9, whose tag error raises ``irq``;
+* a read of ``IRQ_STATUS`` and a write that clears the tag error.
+
+=====================================  ===========================  ===================
+Output                                 Sampled                      From
+=====================================  ===========================  ===================
+``ing_ready``, ``cor_valid``           every ``core_clk`` cycle,    the third
+                                       mid-cycle                    ``core_clk`` edge
+``ahb_hreadyout``, ``ahb_hresp``,      every ``fab_clk`` cycle,     the first
+``irq``                                mid-cycle                    ``fab_clk`` edge
+=====================================  ===========================  ===================
+
+Each sample must be 0 or 1, never X or Z, until 4,000 ``core_clk`` cycles
+after the core reset is released. ``ing_ready`` and ``cor_valid`` must be 0
+while ``core_rst_n`` is low. The read data of every read must be known, and
+the reads must return the reset and written values. So that a run in which
+nothing happens can't pass, the check also requires the ERROR response, an
+``irq`` that rises and falls again after the clear, and at least one end
+record on the correction stream.
+
+Run it from the repository's root:
+
+.. code-block:: sh
+
+   make reset-xcheck
+
+The log is ``build/simchecks/xcheck/sim.log``. The run takes under a second.
+
+``make reset-xcheck-selftest`` runs the check on a copy of the RTL under
+``build/simchecks/xcheck_fault/`` in which the read pipeline of the commit
+block (``flight_q``) has lost its reset, and passes only if the check fails
+with ``cor_valid`` unknown. That run, ``xcheck_fault``, reported ``cor_valid``
+unknown from 21.1 ns, one cycle after the core left reset, and ``irq``
+unknown once the unknown events reached the fabric side.
+
+Result on the current RTL, run ``xcheck``: pass, over 4,015 ``core_clk`` and
+2,232 ``fab_clk`` cycles, with one end record.
+
+Not covered
+-----------
+
+* Capture. The shift check holds ``scan_en`` high throughout, so the scan
+  multiplexer's functional path and the capture clocking are not exercised.
+* Timing. Both checks run without delays, and the shift check in two states.
+  Shift timing is judged by sign-off's ``shift`` mode.
+* Flop order inside a chain beyond its length, clock and end flops, since the
+  stitch report lists only the ends.
+* X-optimism of the RTL. An ``if`` on an unknown condition takes its ``else``
+  branch in simulation, so a register without reset can read as known there.
+* Other reset sequences. Only the minimum lengths, both resets from time zero
+  and one phase of the clocks are simulated; resets during traffic are
+  covered by the testbench's ``core_reset`` and ``fab_reset`` runs.

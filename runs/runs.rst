@@ -1,0 +1,19 @@
+Runs
+====
+
+Every run is made from the repository at the commit named. Slack is in ps at the slow corner
+(setup) and the fast corner (hold); placed figures use estimated parasitics, routed ones
+extracted parasitics.
+
+=====  =======  ==============  ========  =====  =========  ========  =====  ==========
+Run    Commit   Stage reached   WNS       TNS    Hold WNS   Overflow  DRC    Cell area
+=====  =======  ==============  ========  =====  =========  ========  =====  ==========
+r01    90c11dd  placement       +9.6      0      -6.3 [1]   n/a       n/a    7,397 um²
+r02    90c11dd  GDS [2]         +70.8     0      +4.7       0         0      n/a
+r03    0d8756f  GDS, sign-off   +66.2     0      +10.3      0         0      8,933 um²
+=====  =======  ==============  ========  =====  =========  ========  =====  ==========
+
+[1] Before the clock tree, with ideal clocks. [2] An earlier netlist of the datapath, with the
+flow's clock-tree and routing stages as then drafted.
+
+Records: :doc:`r03`.
