@@ -24,3 +24,14 @@ foreach {west east} {2 3 4 5} {
   create_blockage -region [list $channel_left $band_top $channel_right [expr {$band_top + $height / 2}]] \
     -max_density $plan::band_density
 }
+
+# channels that the boundary banks' pins face, and the strip above them
+# the read and write buses of two banks leave each channel upward, and global routing overflowed
+# there by one track on a dozen edges once the crossbar band had been spread
+lassign [plan::size boundary] master width height
+foreach {west east} {0 1 2 3} {
+  set channel_left [expr {[lindex [dict get $places boundary $west] 0] + $width}]
+  set channel_right [lindex [dict get $places boundary $east] 0]
+  create_blockage -region [list $channel_left $y0 $channel_right [expr {$y0 + $height + 8.0}]] \
+    -max_density $plan::band_density
+}
