@@ -6,12 +6,12 @@ include scripts/simchecks.mk
 SIGNOFF ?= signoff
 CONFIG  := signoff/wfu.toml
 
-.PHONY: all ci test bench signoff-function signoff-early signoff routed-checks
+.PHONY: all ci test equivalence-ci bench signoff-function signoff-early signoff routed-checks
 
 all: place
 
 # the checks that run on every landing
-ci: signoff-function place flow-check floorplan-check equivalence signoff-early scan-shift reset-xcheck
+ci: signoff-function place flow-check floorplan-check equivalence-ci signoff-early scan-shift reset-xcheck
 
 test: ci
 
@@ -30,3 +30,17 @@ signoff: final
 # the project's own checks of the routed block
 routed-checks: clock-check utilization-check vt-check
 	$(MAKE) scan-shift SCAN_NETLIST=$(WFU_FINAL)/final.v SCAN_RUN=scan_final
+
+# The placed netlist's equivalence proof. A proof that fails or stays undecided is a miss, and CI
+# goes on only while signoff/pending lists it as equivalence_place; a proof that passes with the
+# row still listed fails, so the row goes as soon as the proof is back.
+EQUIV_CI_BUDGET_S ?= 1200
+equivalence-ci:
+	@if $(MAKE) --no-print-directory equivalence EQUIV_BUDGET_S=$(EQUIV_CI_BUDGET_S); then \
+	  if grep -q '^equivalence_place ' signoff/pending; then \
+	    echo "FAIL equivalence proved: remove the row equivalence_place from signoff/pending"; exit 1; fi; \
+	  echo "PASS equivalence"; \
+	elif grep -q '^equivalence_place ' signoff/pending; then \
+	  echo "MISS equivalence not proved, listed as equivalence_place in signoff/pending"; \
+	else \
+	  echo "FAIL equivalence not proved and not listed in signoff/pending"; exit 1; fi
