@@ -47,6 +47,11 @@ what = "unread_input"
 names = ["ahb_hwdata*"]
 reason = "write data bits that no register field holds are ignored, as the register map says"
 
+[[allow]]
+what = "unread_input"
+names = ["ing_data[112]", "ing_data[113]", "ing_data[114]", "ing_data[115]", "ing_data[116]", "ing_data[117]", "ing_data[118]", "ing_data[119]", "ing_data[120]", "ing_data[121]", "ing_data[122]", "ing_data[123]", "ing_data[124]", "ing_data[125]", "ing_data[126]", "ing_data[127]"]
+reason = "detectors 112 to 127 of a round do not exist in a distance-15 patch, and the interface specification masks them"
+
 # the specification's clock-tree limits, which the limits file leaves to the project
 [[goal]]
 figure = "clock_latency_ns"
