@@ -9,36 +9,49 @@ clock domain. The block is one flat level, `wfu`, in ASAP7, clocked at 1.111 ns 
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of run r03 (commit 0d8756f) without the M8 and M9 mesh.
+The picture shows the routed block of run r05 (commit 52f6c65) without the M8 and M9 mesh.
+The 16 SRAM banks stand in a row under the north edge (syndrome banks), in a mirrored stack to the
+north-east (matching banks) and in two pairs on the south edge (boundary banks).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Setup slack, slow corner, `func` | ≥ 0 | +66 ps | r03 sign-off, 0d8756f |
-| Hold slack, worst corner | ≥ 0 | +10 ps | r03 sign-off, 0d8756f |
-| Cells after synthesis (`NUM_ENGINES` = 4) | planned 50,000 | 51,849 | r03 sign-off, 0d8756f |
-| Die area | goal after freeze | 46,350 um² | r03 sign-off, 0d8756f |
-| Longest window (`bench_window_cycles`) | ≤ 1,200 | 285 | r03 sign-off, 0d8756f |
-| Ingest stall cycles | 0 | 0 | r03 sign-off, 0d8756f |
-| Clock slew at the typical corner | ≤ 60 ps | 81 ps, 37 pins over | r03 sign-off, 0d8756f (open) |
-| DRC, LVS, routing, grid, electrical | clean | pass | r03 sign-off, 0d8756f |
-| Gate simulation of the routed netlist | pass | fails (SRAM clocks on gated leaves) | r03 sign-off, 0d8756f (open) |
-| Power and IR drop | ≤ 3% | not measured (workload fails on the netlist) | r03 sign-off, 0d8756f (open) |
+Every figure is from the whole sign-off run r05 on the layout of commit 52f6c65, recorded in
+`runs/signoff.csv`, unless the row says otherwise.
+
+| Target | Limit or goal | Measured |
+|---|---|---|
+| Setup slack, slow corner, `func` | ≥ 0 | +104.9 ps |
+| Hold slack, fast corner | ≥ 0 | +7.4 ps |
+| Core clock insertion | ≤ 350 ps (plan 300) | 226 ps (slow corner) |
+| Core clock skew | ≤ 80 ps (plan 50) | 44 ps |
+| Clock slew, typical corner | ≤ 60 ps | 79.9 ps, 113 of 10,651 pins over (open) |
+| Cells after synthesis (`NUM_ENGINES` = 4) | planned 50,000 | 51,849 |
+| Area after synthesis (cells and macros) | | 22,530 um² (7,395 um² of cells) |
+| Utilization of the core, routed | | 55.3% |
+| Die | | 271.02 x 171.02 um, 46,350 um² |
+| Longest window (`bench_window_cycles`) | ≤ 1,200 | 285 |
+| Ingest stall cycles | 0 | 0 |
+| Power on the workload, typical corner | | 73.4 mW (64.8 mW in the SRAMs) |
+| IR drop | ≤ 3% | 1.02% |
+| DRC, LVS, routing layers, grid, electrical | clean | pass |
+| Gate simulation, equivalence, RTL check, crossings | pass | pass |
+| Coverage (lines, branches) | ≥ 90% | 100%, 100% |
+| Mutants caught (all, control) | | 86.7%, 80.0% |
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and the testbench (bench, coverage at 100% of
-lines and branches, mutants), synthesis at full size, the floorplan and placement checks,
-equivalence of the placed netlist with the RTL, the early sign-off of the placed block, and
-routing to GDS with DRC and LVS clean and timing met at every corner.
+Run r05 passes every sign-off check except clock slew at the typical corner, so the block is
+not signed off. Open items, each a row in `signoff/pending`:
 
-Open, each listed in `signoff/pending`: the routed netlist fails gate simulation and the
-equivalence of six SRAM clock pins, because the clock-tree step hung those pins on leaves behind
-the engines' clock gates (fixed in the flow, not yet re-run to sign-off); clock slew at the typical
-corner; the crossing check on the fabric reset (configuration and scan stitch fixed, not yet
-re-run); unread AHB-Lite inputs (listed, not yet re-run); power and IR, which need the workload
-to pass on the netlist. The block is not signed off. RTL freeze is not declared yet.
+- clock slew at the typical corner, 79.9 ps against 60 on leaves near the syndrome banks that
+  carry an SRAM clock pin;
+- the project's own equivalence proof of the placed netlist, which stays undecided on the current
+  netlist; CI runs it and reports the miss, and the sign-off rtl and equiv checks prove the routed
+  netlist;
+- the specification's cell ceiling, which reads 100,000 where the plan has 50,000.
+
+RTL freeze is not declared yet, and the outline is still sized by `CORE_WIDTH` and `CORE_HEIGHT`
+in the flow settings.
 
 ## Use
 
