@@ -69,6 +69,6 @@ which tool runs each step.
 
 ## Documents
 
-The plan (doc/plan.rst), the interface specification, the engine and datapath descriptions,
+The plan, the interface specification, the engine and datapath descriptions,
 the register map, integration notes, verification, the project's own checks, and the design
 review table are in `doc/`. Runs are recorded in `runs/`.
