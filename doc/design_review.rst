@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part
-in it. Each finding below gives the failing case, its severity, the fix and
-the test or run that covers it. Bench runs are named by their ``+test``
-argument (see :doc:`verification`).
+The plan's review findings are listed below with the failing case, its
+severity, the fix and the test or run that covers it. Bench runs are named by
+their ``+test`` argument (see :doc:`verification`).
 
 Plan review
 -----------
@@ -180,37 +179,44 @@ Second review
      - The crossing record ends at the crossing point, on the last commit
        round, at the commit-side defect's ``x`` and ``y``. The sink starts
        from a seed at the same point.
-     - fixed in the specification
-     - ``streams`` (crossing edges on both sides)
+     - fixed
+     - ``streams``, crossing edges on both sides of every commit region and
+       the directed crossings
    * - 2
      - A stream that ends soon after a complete source window leaves a
        closing window of up to 59 rounds with no seeds.
      - The closing window loads the last source window's right exports at
        ``t = 0`` and reads up to 59 rounds (``t`` up to 59).
-     - fixed in the specification
-     - ``streams`` (89 and 134 rounds)
+     - fixed
+     - ``streams``, closing windows of 15 to 59 rounds with seeds (streams of
+       89, 100 and 134 rounds)
    * - 3
      - ``cor_valid`` cannot rise until ``cor_ready`` is high, and a receiver
        that waits for ``cor_valid`` deadlocks.
      - An empty output register loads whatever ``cor_ready`` is.
-     - fixed in the specification
-     - ``cor_hold`` (receiver waits for ``cor_valid``)
+     - fixed
+     - ``cor_hold``, a record offered while ``cor_ready`` stays low and a
+       receiver that waits for ``cor_valid``
    * - 4
      - An asynchronously asserted reset changes ``cor_valid`` and
        ``ing_ready`` inside a receiver's setup window.
      - The core reset is synchronized on assertion and release, and the
        port gating uses the registered reset.
-     - fixed in the specification
-     - ``core_reset``; sign-off ``crossings`` on ``core_rst_n``
+     - fixed
+     - ``core_reset``, resets asserted inside a core cycle, with the port
+       assertion that ``ing_ready`` and ``cor_valid`` move only at
+       ``core_clk`` edges; sign-off ``crossings`` on ``core_rst_n``
    * - 5
      - Seed order is undefined and decides ties.
      - Seeds are loaded in the order they were written, which is ascending
        list index of the commit-side defect, source ``k`` first.
-     - fixed in the specification
-     - ``streams``, ``overflow``
+     - fixed
+     - ``streams``, two seeds at equal distance from one defect in a sink and
+       in a closing window
    * - 6
      - A read right behind a write to the same register returns the old
        value.
      - The read returns the written value.
-     - fixed in the specification
-     - ``ahb`` (pipelined read after write)
+     - fixed
+     - ``ahb``, a read right behind a write to ``IRQ_ENABLE`` and to
+       ``CTRL``

@@ -77,8 +77,9 @@ specification's tables.
 Before the stimulus starts, every run checks the model against hand-worked
 cases: the sorted-order shape of a sink window, crossings on both sides of a
 commit region and their seeds, both spatial boundaries, a tie between a defect
-edge and a boundary edge, the closed left edge of source 0, a 33-entry list
-and the window layout of streams of 1, 44, 45, 89, 134 and 135 rounds.
+edge and a boundary edge, two seeds at equal distance from one defect, the
+closed left edge of source 0, a 33-entry list and the window layout of streams
+of 1, 44, 45, 89, 134 and 135 rounds.
 
 Runs
 ----
@@ -107,8 +108,9 @@ ends a run that is still going after 300 us of simulated time (400 us for
      - chains of 32 defects at unit spacing, so that each sweep resolves one
        pair, in closing, source and sink windows of all eight patches at once;
        twelve shapes of 10 to 34 defects packed into a small box; the
-       sorted-order shape. Each shape is sent to all eight patches, so that
-       every engine decodes it
+       sorted-order shape; two defects on one line with nothing on the lines
+       above, for every line and every ``x`` of the upper defect. Each shape
+       is sent to all eight patches, so that every engine decodes it
      - cycle field of every end record
    * - ``+test=overflow``
      - 33, 40 and 336 defects in one window, a sink with 16 seeds on each side
@@ -118,10 +120,14 @@ ends a run that is still going after 300 us of simulated time (400 us for
        ``IRQ_STATUS.overflow``, ``irq`` against ``IRQ_ENABLE``, clears
    * - ``+test=streams``
      - streams of 1, 30, 44, 45, 89, 100, 134 and 135 rounds, defects in rounds
-       0 to 7, crossings on both sides of every commit region, the sorted-order
-       shape, 12 exports on one side of each commit region in every patch,
-       back-to-back streams on one patch, one stream of 5,900 rounds
-     - record rounds past 4095 and window indices past 255
+       0 to 7 and in the last round, crossings on both sides of every commit
+       region, the sorted-order shape, 12 exports on one side of each commit
+       region in every patch, back-to-back streams on one patch, two seeds at
+       equal distance from one defect in every engine, sink 0 of each patch
+       on a chosen engine and source 2 on another, one stream of 5,900
+       rounds
+     - record rounds past 4095 and window indices past 255, seeds of closing
+       windows of up to 59 rounds
    * - ``+test=tags``
      - patch tags 8 to 15, disabled patches, a patch disabled inside its
        stream, round tags that wrap, repeat and jump
@@ -149,10 +155,15 @@ ends a run that is still going after 300 us of simulated time (400 us for
      - core resets in mid-traffic with a configuration write, a status read
        and a command in flight, with a record and a beat offered as the reset
        takes effect, with the unit idle and during a configuration write;
-       streams start again after each
+       streams start again after each. After further resets, four patches
+       start together so that each patch has its first source window on each
+       engine once, and run until the history wraps; a stream of patch 0
+       starts right behind the previous stream's closing window, which runs
+       on each engine in turn, and fills the history with ``CTRL.enable`` low
      - core accesses inside the reset answer ERROR, fabric registers keep
        working, ``CTRL`` reads its reset value afterwards, the first access
-       after the release
+       after the release, 240 to 242 rounds of the new stream taken with
+       dispatch stopped
    * - ``+test=fab_reset``
      - fabric resets during a configuration write, a status read and a counter
        clear, and at each of the first ten cycles of a core access, with
@@ -264,6 +275,8 @@ The port assertions below hold in every run.
   until the record is taken.
 * ``ing_ready`` and ``cor_valid`` are low from the third ``core_clk`` edge at
   which ``core_rst_n`` is low until the first edge after it rises.
+* ``ing_ready`` and ``cor_valid`` change only at ``core_clk`` edges, also when
+  ``core_rst_n`` falls inside a cycle.
 * HREADYOUT is high and HRESP low while ``fab_rst_n`` is low, and ``irq`` is
   low from the second edge of a fabric reset.
 * After reset no output is unknown, nor is ``cor_data`` while ``cor_valid`` is
@@ -271,6 +284,143 @@ The port assertions below hold in every run.
 
 The bench also asserts that its own source holds a beat unchanged until it is
 taken.
+
+Second-review cases
+-------------------
+
+Each case in the section "Second review" of the Design review has a directed
+check.
+Every check was run once on a copy of the RTL with the fault below planted in
+it, and fails there. On the RTL as it stands, every run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 37 37
+
+   * - Case
+     - Run
+     - Planted fault
+     - Result on the faulty copy
+   * - 1
+     - ``streams``
+     - The crossing record ends at the buffer-side defect (the record writer
+       takes the partner's ``x``, ``y`` and round).
+     - ``patch 2 window 0 (source 0, rounds 0-44, 13 entries): 7 records
+       received, 7 expected, contents differ``; nine runs fail
+   * - 2
+     - ``streams``
+     - The closing window loads no seeds.
+     - ``patch 2 window 1 (closing 1, rounds 30-44, 6 entries): 5 records
+       received, 5 expected, contents differ``; nine runs fail
+   * - 3
+     - ``cor_hold``
+     - The correction output registers load only while ``cor_ready`` is
+       high.
+     - ``cor_hold: no record offered while cor_ready is low``, then lost
+       records; six runs fail
+   * - 4
+     - ``core_reset``
+     - The reset synchronizer asserts both stages as soon as ``core_rst_n``
+       falls.
+     - ``ing_ready 0 or cor_valid 0 changed between core_clk edges``;
+       ``random +seed=2`` fails too
+   * - 5
+     - ``streams``
+     - Seeds are loaded in reverse order.
+     - ``patch 0 window 1 (sink 0, rounds 30-59, 4 entries): 2 records
+       received, 2 expected, contents differ``
+   * - 6
+     - ``ahb``
+     - Write data is not forwarded into the read response.
+     - ``ahb, read right behind a write to 010: reads 00000000, expected
+       00000005``; ``fab_reset`` fails too
+
+Case 4 is also a matter of structure. In the RTL the core reset passes two
+registers without reset of their own, every core register is reset
+synchronously from the second one, and ``ing_ready`` and ``cor_valid`` are
+ANDed with its inverse. No core register has an asynchronous reset. The
+sign-off ``crossings`` check holds ``core_rst_n`` to the synchronizer scheme.
+
+Mutants
+-------
+
+The last sign-off run of the function checks gave the figures below.
+
+==============================  ======================================
+Figure                          Value
+==============================  ======================================
+``bench_window_cycles``         285
+``bench_stall_cycles``          0
+Mutants over all modules        29 of 30 caught (bar 26)
+Mutants in control logic        18 of 20 caught (bar 14)
+Line and branch coverage        100% and 100%
+Run time of all runs            5.7 s in Verilator
+==============================  ======================================
+
+Three mutants survive, and they are taken as equivalent. Each was planted in
+a copy of the RTL. Every run passes on it, and in ``worst``, ``streams`` and
+``random +seed=1`` every window's records are those of the RTL, apart from
+the cycle field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Reason
+   * - ``wfu_matcher``, engine 2: ``pipeline_empty`` without the broadcast
+       and distance stages
+     - A sweep selects entries in one unbroken run, and a new sweep starts
+       only when the broadcast and distance stages are empty. So whenever
+       every entry is matched and the nearest stage is empty, the two other
+       stages are empty too, and ``done`` rises in the same cycle.
+   * - ``wfu_boundary_bank``, bank 2: ``enable_q`` stuck at 1
+     - The SRAM stays enabled while idle. It repeats the last write with the
+       same address and data, or the last read, whose data is taken by the
+       crossbar only three edges after a grant. Only power changes.
+   * - ``wfu_xbar``, bank 3: order bit of engines 2 and 3 stuck at 0
+     - Engine 3 goes ahead of engine 2 on that bank. The order stays
+       transitive, because engines 2 and 3 are neighbours in every round
+       robin order where 2 comes first, so no request waits forever. The
+       largest cycle field of ``worst`` rises from 562 to 568, within the
+       1,200-cycle budget.
+
+The other survivors of the previous run are now caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Mutant
+     - Run
+     - Case that catches it
+   * - ``wfu_ingest``: release of history segment 0 of patch 7 by engine 2 lost
+     - ``core_reset``
+     - history wrap after a reset, with the first source window of each
+       patch on each engine; ingest stalls for good at round 240
+   * - ``wfu_ingest``: history segment 10 of patch 0 released by any window that
+       engine 2 finishes for patch 0
+     - ``core_reset``
+     - a stream that starts behind the closing window on engine 2, at
+       segment 10, with dispatch stopped; 250 rounds are taken instead of
+       240
+   * - ``wfu_extract``, engine 1: bit 9 of line 2 left out of ``line_more``
+     - ``worst``
+     - two defects on one line with nothing above; the upper defect is lost
+   * - ``wfu_sched``: update of ``export_left_q`` inverted for engine 0 and
+       patch 1
+     - ``streams``
+     - sink 0 of patch 1 on engine 0 and source 2 on engine 1; sink 1 loses
+       its left seeds
+   * - ``wfu_xbar``, bank 2: order bit of engines 0 and 3 cleared after a
+       cycle with no grant to engine 2 or 3
+     - ``core_reset``
+     - the order becomes cyclic, and three engines that wait for bank 2 at
+       once are never granted; the history-wrap case hangs
+
+The cases in ``core_reset`` and ``streams`` above aim at a given engine
+through the scheduler's choice of the lowest idle engine. If that rule
+changes, they still pass but may no longer reach the engine they name.
 
 Not covered
 -----------
