@@ -7,6 +7,7 @@ export WFU_SDC                = $(SDC_FILE)
 # LVT buffers; the tree's own non-default rules are off because cts.tcl rules the trunks
 CTS_BUFFERS     = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export WFU_CLOCK_BUFFERS = $(CTS_BUFFERS)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list {$(CTS_BUFFERS)}
 
 # repair margins in ps, both corners loaded
