@@ -6,7 +6,7 @@ include scripts/simchecks.mk
 SIGNOFF ?= signoff
 CONFIG  := signoff/wfu.toml
 
-.PHONY: all ci test equivalence-ci bench signoff-function signoff-early signoff routed-checks
+.PHONY: all ci test equivalence-ci bench signoff-function signoff-early signoff routed-checks routed-checks-selftest
 
 all: place
 
@@ -30,6 +30,19 @@ signoff: final
 # the project's own checks of the routed block
 routed-checks: clock-check utilization-check vt-check
 	$(MAKE) scan-shift SCAN_NETLIST=$(WFU_FINAL)/final.v SCAN_RUN=scan_final
+
+# each routed check, with its bound set below the figure that the routed block measures, must
+# fail with a FAIL line
+ROUTED_SELFTEST_CASES = clock-check:CLOCK_MAX_SKEW_PS=20 clock-check:CLOCK_MAX_INSERTION_PS=200 \
+  utilization-check:MAX_UTIL_PCT=50 vt-check:MAX_SLVT_PCT=1
+routed-checks-selftest: $(WFU_FINAL_DEF)
+	@for case in $(ROUTED_SELFTEST_CASES); do \
+	  log=$(WFU_FINAL)/selftest_$${case//[:=]/_}.log; \
+	  if $(MAKE) --no-print-directory $${case%%:*} $${case#*:} > $$log 2>&1; then \
+	    echo "FAIL $$case passed"; exit 1; fi; \
+	  grep -q "^FAIL" $$log || { echo "FAIL $$case stopped without a FAIL line, see $$log"; exit 1; }; \
+	  echo "ok   $$case: $$(grep -m1 '^FAIL' $$log)"; \
+	done; echo "PASS routed-checks self-test"
 
 # The placed netlist's equivalence proof. A proof that fails or stays undecided is a miss, and CI
 # goes on only while signoff/pending lists it as equivalence_place; a proof that passes with the

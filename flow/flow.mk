@@ -7,9 +7,10 @@ PYTHON_EXE   ?= python3
 OPENROAD     ?= openroad
 
 # floorplan settings as the stock flow reads them
-CORE_WIDTH     ?= $(shell sed -n 's/^CORE_WIDTH *?= *//p' $(FLOW_MK_DIR)/config.mk)
-CORE_HEIGHT    ?= $(shell sed -n 's/^CORE_HEIGHT *?= *//p' $(FLOW_MK_DIR)/config.mk)
-FLOORPLAN_UTIL ?= $(shell sed -n 's/^FLOORPLAN_UTIL *?= *//p' $(FLOW_MK_DIR)/config.mk)
+WFU_CORE_AREA  := $(shell sed -n 's/^export CORE_AREA *= *//p' $(FLOW_MK_DIR)/config.mk)
+CORE_WIDTH     := $(shell echo "$(WFU_CORE_AREA)" | awk 'NF == 4 { printf "%.3f", $$3 - $$1 }')
+CORE_HEIGHT    := $(shell echo "$(WFU_CORE_AREA)" | awk 'NF == 4 { printf "%.3f", $$4 - $$2 }')
+FLOORPLAN_UTIL := $(shell sed -n 's/^FLOORPLAN_UTIL *:= *//p' $(FLOW_MK_DIR)/config.mk)
 MAX_ROUTING_LAYER ?= $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(FLOW_MK_DIR)/config.mk)
 
 # design: the RTL that design.json lists
@@ -157,25 +158,30 @@ floorplan-check: $(WFU_PLACED_DEF) $(WFU_FLOORPLAN_DEF)
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-# checks of the routed block that the sign-off leaves to the project
-# clock tree: the plan's targets at the slow and fast corners, on extracted parasitics
+# checks of the routed block that the sign-off leaves to the project; the bounds are the plan's
+# targets, and the self-test sets them below the measured figures to see each check fail
+CLOCK_MAX_INSERTION_PS ?= 300
+CLOCK_MAX_SKEW_PS      ?= 50
+MAX_UTIL_PCT           ?= 60
+MAX_SLVT_PCT           ?= 25
+# clock tree: insertion and skew at the slow and fast corners, on extracted parasitics
 CLOCK_CHECK = WFU_LEFS="$(WFU_LEFS)" DEF=$(WFU_FINAL_DEF) SDC=$(WFU_SDC_FUNC) \
-  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MAX_INSERTION_PS=300 MAX_SKEW_PS=50 \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) \
   $(OPENROAD) -exit -no_init -no_splash -threads 8 scripts/check_clock_tree.tcl
 clock-check: $(WFU_FINAL_DEF)
 	CORNER=slow LIBS="$(WFU_CELL_LIBS) $(WFU_SRAM_LIBS)" $(CLOCK_CHECK) > $(WFU_FINAL)/clock_slow.log 2>&1; \
-	  status=$$?; grep -E "^(corner|macro|FAIL|pass|Error)" $(WFU_FINAL)/clock_slow.log; test $$status = 0
+	  status=$$?; grep -E "^(corner|macro|register|FAIL|pass|Error)" $(WFU_FINAL)/clock_slow.log; test $$status = 0
 	CORNER=fast LIBS="$(WFU_FAST_LIBS) $(WFU_SRAM_LIBS)" $(CLOCK_CHECK) > $(WFU_FINAL)/clock_fast.log 2>&1; \
-	  status=$$?; grep -E "^(corner|macro|FAIL|pass|Error)" $(WFU_FINAL)/clock_fast.log; test $$status = 0
+	  status=$$?; grep -E "^(corner|macro|register|FAIL|pass|Error)" $(WFU_FINAL)/clock_fast.log; test $$status = 0
 
 # the outline's utilization (cells and macros over the core) may grow 7 points over the
 # floorplan's 53% through the tree, repair and routing
 utilization-check: $(WFU_FINAL_DEF)
-	WFU_LEFS="$(WFU_LEFS)" DEF=$(WFU_FINAL_DEF) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) MAX_UTIL=60 \
+	WFU_LEFS="$(WFU_LEFS)" DEF=$(WFU_FINAL_DEF) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) MAX_UTIL=$(MAX_UTIL_PCT) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_utilization.tcl
 
 vt-check: $(WFU_FINAL_DEF)
-	WFU_LEFS="$(WFU_LEFS)" DEF=$(WFU_FINAL_DEF) MAX_SLVT_PCT=25 \
+	WFU_LEFS="$(WFU_LEFS)" DEF=$(WFU_FINAL_DEF) MAX_SLVT_PCT=$(MAX_SLVT_PCT) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_vt_share.tcl
 
 # picture of the routed block

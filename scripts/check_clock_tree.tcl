@@ -21,6 +21,8 @@ set macro_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macro_pins [$inst getName]/clk }
 }
+# arrivals are searched for only once timing is brought up to date
+sta::find_timing_cmd 1
 set missing {}
 set arrivals {}
 foreach pin [concat [lmap sink $sinks { get_full_name $sink }] $macro_pins] {
@@ -31,12 +33,13 @@ foreach pin [concat [lmap sink $sinks { get_full_name $sink }] $macro_pins] {
     continue
   }
   if {[string match ICG* [get_property [get_cells -of_objects $object] ref_name]]} continue
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$object vertices] 0] rise max]
-  if {$path eq "NULL" || $path eq ""} {
+  # the latest rising arrival, in the SDC's unit (ps)
+  set arrival [get_property $object arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival <= -1e20 || $arrival >= 1e20} {
     lappend missing "$pin has no clock arrival"
     continue
   }
-  dict set arrivals $pin [$path arrival]
+  dict set arrivals $pin $arrival
 }
 
 set failed 0
@@ -47,6 +50,10 @@ foreach pin $macro_pins {
 if {$count < 1000} { lappend missing "only $count core_clk sinks found" }
 foreach line [lrange $missing 0 19] { puts "FAIL $line" }
 if {[llength $missing]} { set failed 1 }
+if {$count == 0} {
+  puts "FAIL no core_clk sink has an arrival"
+  exit 1
+}
 
 set values [dict values $arrivals]
 set latest [tcl::mathfunc::max {*}$values]
@@ -56,6 +63,12 @@ set skew [expr {$latest - $earliest}]
 set macro_values [lmap pin $macro_pins { expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : "nan"} }]
 puts [format "corner %s: %d sinks (%d macro), insertion %.1f to %.1f ps, mean %.1f, skew %.1f ps" \
   $::env(CORNER) $count [llength $macro_pins] $earliest $latest $mean $skew]
+foreach pin $macro_pins value $macro_values { puts [format "macro %-40s %7.1f ps" $pin $value] }
+set register_values {}
+dict for {pin value} $arrivals {
+  if {[lsearch -exact $macro_pins $pin] < 0} { lappend register_values $value }
+}
+puts [format "register clock pins %.1f to %.1f ps" [tcl::mathfunc::min {*}$register_values] [tcl::mathfunc::max {*}$register_values]]
 puts [format "macro clock pins %.1f to %.1f ps" [tcl::mathfunc::min {*}$macro_values] [tcl::mathfunc::max {*}$macro_values]]
 if {$latest > $::env(MAX_INSERTION_PS)} {
   puts [format "FAIL insertion %.1f ps is over %s ps" $latest $::env(MAX_INSERTION_PS)]
