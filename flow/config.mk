@@ -21,18 +21,13 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # floorplan
-# the core is sized so that the cells after the scan swap and the macros fill 53% of it;
-# change CORE_WIDTH and CORE_HEIGHT (1.6:1) when the cell area moves
-CORE_WIDTH       ?= 266.7
-CORE_HEIGHT      ?= 166.7
-CORE_MARGIN      ?= 2.16
-FLOORPLAN_UTIL   ?= 53
-DIE_WIDTH        := $(shell awk 'BEGIN { printf "%.3f", $(CORE_WIDTH) + 2 * $(CORE_MARGIN) }')
-DIE_HEIGHT       := $(shell awk 'BEGIN { printf "%.3f", $(CORE_HEIGHT) + 2 * $(CORE_MARGIN) }')
-CORE_RIGHT       := $(shell awk 'BEGIN { printf "%.3f", $(CORE_WIDTH) + $(CORE_MARGIN) }')
-CORE_TOP         := $(shell awk 'BEGIN { printf "%.3f", $(CORE_HEIGHT) + $(CORE_MARGIN) }')
-export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
-export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(CORE_RIGHT) $(CORE_TOP)
+# The outline is frozen with the RTL: die and core in um. The core (1.6:1) was sized so that the
+# cells after the scan swap and the macros fill 53% of it; the margin of 2.16 um holds the pins.
+# A change to these coordinates needs a reason from a report.
+export DIE_AREA  = 0 0 271.02 171.02
+export CORE_AREA = 2.16 2.16 268.86 168.86
+# the floorplan check holds the cells and macros to this share of the core
+FLOORPLAN_UTIL   := 53
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS     = $(FLOW_SETTINGS_DIR)/pins.tcl
 export MIN_ROUTING_LAYER  = M2
