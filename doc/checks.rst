@@ -1,11 +1,16 @@
-Simulation checks
-=================
+Project checks
+==============
 
-Two simulations of the project's own cover what the sign-off command leaves
-out: shifting through the scan chains of the stitched netlist, and the values
-of the control outputs after reset in four states. Both are make targets in
-``scripts/simchecks.mk``. A check passes only on its pass line and exit code
-0. A missing input, a failed build, a crash or a time-out fails it.
+The project's own checks cover what the sign-off command leaves out. Two are
+simulations: shifting through the scan chains of the stitched netlist, and
+the values of the control outputs after reset in four states. Three read the
+routed block: clock insertion and skew over every register and SRAM clock
+pin, the utilization of the outline, and the share of SLVT cells. Each is a
+make target, and each passes only on its pass line and exit code 0. A missing
+input, a failed build, a crash or a time-out fails it.
+
+Flat timing across a hierarchy does not apply to this block, because ``wfu``
+is a single level with no hardened partitions.
 
 Scan shift
 ----------
@@ -18,7 +23,7 @@ to ``scan_out[c]``. Repair may add buffers and inverters between the flops.
 =======  ============  ============================
 Chains   Clock         Length in the current layout
 =======  ============  ============================
-0 to 15  ``core_clk``  657 or 658 flops
+0 to 15  ``core_clk``  661 or 662 flops
 16       ``fab_clk``   67 flops
 =======  ============  ============================
 
@@ -32,7 +37,7 @@ between the ports. Any difference fails the check.
 The netlist is then simulated in Verilator, in two states and without delays,
 with ``scan_en`` high and both clocks at the shift period of 10 ns. Every
 chain gets its own pseudo-random sequence for twice the longest chain plus 64
-cycles (1,380 cycles now). The sequence is shifted three times:
+cycles (1,388 cycles now). The sequence is shifted three times:
 
 #. with both clocks running;
 #. with ``core_clk`` alone, ``fab_clk`` held low;
@@ -78,9 +83,9 @@ the expected results fail.
 =========================================  ==================================
 Fault in the copy                          Expected failures
 =========================================  ==================================
-chain 3 skips its flop 100                 The trace counts 657 flops against
-                                           658. Passes 1 and 2 find the
-                                           sequence after 657 cycles.
+chain 3 skips its flop 100                 The trace counts one flop fewer than
+                                           the report. Passes 1 and 2 find the
+                                           sequence one cycle early.
 SI of flop 200 of chain 7 tied low         The trace finds no driver. Passes
                                            1 and 2 never see the sequence.
 flop 300 of chain 10 and flop 30 of        The trace finds both clocks on
@@ -89,7 +94,7 @@ chain 16 exchange their clocks             each chain. Pass 1 passes, pass 2
                                            chain 16.
 =========================================  ==================================
 
-Result on the placed netlist, run ``scan_place``: 10,592 scan flops, all on a
+Result on the placed netlist of run r06, run ``scan_place``: 10,651 scan flops, all on a
 chain, and every chain passes the trace and all three passes. The inverters
 column counts the inverting cells on the path other than the flops, and the
 ``scan_out`` column gives its polarity against ``scan_in``.
@@ -97,22 +102,22 @@ column counts the inverting cells on the path other than the flops, and the
 =====  ============  =====  =========  ============  ======
 Chain  Clock         Flops  Inverters  ``scan_out``  Result
 =====  ============  =====  =========  ============  ======
-0      ``core_clk``  658    12         true          pass
-1      ``core_clk``  658    24         true          pass
-2      ``core_clk``  657    36         inverted      pass
-3      ``core_clk``  658    34         true          pass
-4      ``core_clk``  658    12         true          pass
-5      ``core_clk``  658    16         true          pass
-6      ``core_clk``  658    14         true          pass
-7      ``core_clk``  658    42         true          pass
-8      ``core_clk``  657    92         inverted      pass
-9      ``core_clk``  658    156        true          pass
-10     ``core_clk``  658    218        true          pass
-11     ``core_clk``  658    204        true          pass
-12     ``core_clk``  658    250        true          pass
-13     ``core_clk``  657    102        inverted      pass
-14     ``core_clk``  658    102        true          pass
-15     ``core_clk``  658    48         true          pass
+0      ``core_clk``  662    24         true          pass
+1      ``core_clk``  661    28         inverted      pass
+2      ``core_clk``  662    22         true          pass
+3      ``core_clk``  661    32         inverted      pass
+4      ``core_clk``  662    42         true          pass
+5      ``core_clk``  661    48         inverted      pass
+6      ``core_clk``  662    22         true          pass
+7      ``core_clk``  661    90         inverted      pass
+8      ``core_clk``  662    38         true          pass
+9      ``core_clk``  661    388        inverted      pass
+10     ``core_clk``  662    148        true          pass
+11     ``core_clk``  661    178        inverted      pass
+12     ``core_clk``  662    148        true          pass
+13     ``core_clk``  661    100        inverted      pass
+14     ``core_clk``  662    70         true          pass
+15     ``core_clk``  661    62         inverted      pass
 16     ``fab_clk``   67     0          inverted      pass
 =====  ============  =====  =========  ============  ======
 
@@ -180,6 +185,67 @@ unknown once the unknown events reached the fabric side.
 
 Result on the current RTL, run ``xcheck``: pass, over 4,015 ``core_clk`` and
 2,232 ``fab_clk`` cycles, with one end record.
+
+Routed block
+------------
+
+``make routed-checks`` runs the three checks below on ``build/wfu/final`` and
+then the scan shift check on the routed netlist. The bounds are the plan's
+targets and are set in ``flow/flow.mk``.
+
+=====================  ==============================================  ===============
+Check                  Rule                                            Bound
+=====================  ==============================================  ===============
+``clock-check``        latest arrival and spread of arrivals over      insertion
+                       every ``core_clk`` register clock pin and the   300 ps, skew
+                       16 SRAM clock pins, clock gates aside, at the   50 ps
+                       slow and the fast corner, on parasitics
+                       extracted from the routed DEF
+``utilization-check``  standard cells (taps, decaps and fillers        60%
+                       aside) and macros over the core, whose size
+                       must match the outline in the flow settings
+``vt-check``           SLVT cells among the standard cells             25%
+=====================  ==============================================  ===============
+
+The clock check also fails when a register or SRAM clock pin has no arrival,
+when an SRAM is not reached by ``core_clk``, or when it finds fewer than 1,000
+sinks. It lists the arrival at each SRAM clock pin.
+
+``make routed-checks-selftest`` runs each check with its bound below the
+figure that the routed block measures and passes only if every one of them
+fails with a FAIL line. On the layout of run r06 it reported:
+
+.. code-block:: text
+
+   ok   clock-check:CLOCK_MAX_SKEW_PS=20: FAIL skew 29.3 ps is over 20 ps
+   ok   clock-check:CLOCK_MAX_INSERTION_PS=200: FAIL insertion 256.4 ps is over 200 ps
+   ok   utilization-check:MAX_UTIL_PCT=50: FAIL utilization 54.7% is over 50%
+   ok   vt-check:MAX_SLVT_PCT=1: FAIL SLVT share 2.5% is over 1%
+   PASS routed-checks self-test
+
+Results on the layout of run r06:
+
+==============================  ==================================  ======
+Check                           Figure                              Result
+==============================  ==================================  ======
+Clock tree, slow corner         insertion 227.1 to 256.4 ps,        pass
+                                skew 29.3 ps, SRAM pins 236.1 to
+                                250.1 ps
+Clock tree, fast corner         insertion 129.7 to 156.9 ps,        pass
+                                skew 27.3 ps, SRAM pins 139.6 to
+                                153.7 ps
+Utilization                     60,082 cells, 8,855 um², macros     pass
+                                15,449 um², core 266.65 x 166.59
+                                um: 54.7%
+SLVT share                      1,510 of 60,082 cells, 2.5%         pass
+                                (LVT 5.3%, RVT 92.2%)
+Scan shift, routed netlist      17 chains, 1,388 cycles a pass,     pass
+                                every chain in all three passes
+==============================  ==================================  ======
+
+The sign-off command measures insertion and skew over the registers alone,
+and clock slew, at each corner. The clock check adds the SRAM clock pins,
+which the plan requires to sit on the register tree.
 
 Not covered
 -----------

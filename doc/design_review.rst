@@ -80,8 +80,10 @@ Plan review
        hold buffers and taps.
      - serious
      - Bank row inset 8 um, channels of at least 15 um with taps, thin
-       halos, SRAM clocks on the register tree.
-     - first routed run: clock slew, tap rule and SRAM hold at sign-off
+       halos, SRAM clocks on the register tree through sized buffers of
+       their own beside the pins.
+     - sign-off clocks (slew), slack (SRAM hold) and grid in run r06, and
+       the routed clock check over the SRAM clock pins
    * - R10
      - The grid sized for the stated macro powers alone reads about 3.2%
        drop under the banks.

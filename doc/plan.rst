@@ -117,8 +117,19 @@ Floorplan
 
 The core is a rectangle of 1.6:1, wider than tall, sized so that the
 standard cells after the scan swap plus the macros fill 53% of it at the
-floorplan stage. The outline is fixed at RTL freeze from the measured area
-and is set as die and core coordinates.
+floorplan stage. The outline was fixed at RTL freeze from the measured area
+and is set in the flow settings as die and core coordinates in um.
+
+=======  ===========================  ================  ==========
+Outline  Coordinates                  Size              Area
+=======  ===========================  ================  ==========
+die      (0, 0) to (271.02, 171.02)   271.02 x 171.02   46,350 um²
+core     (2.16, 2.16) to              266.70 x 166.70   44,459 um²
+         (268.86, 168.86)
+=======  ===========================  ================  ==========
+
+The rows fill 266.65 x 166.59 um of the core. The margin of 2.16 um around
+the core holds the pins.
 
 ==================  ==========================================  ==============================================
 Region              Place                                       Contents
@@ -168,10 +179,21 @@ Clock tree
 The core tree is rooted at ``core_clk`` in the middle of the north edge and
 enters through a bank channel. Clock buffers are LVT, with SLVT where
 insertion needs it and within the Vt share. The wire is estimated on M5, and
-trunks use double width and spacing. Each SRAM clock pin hangs on the
-register tree at a leaf shared with its bank-side registers, which keeps the
-50 ps of SRAM input hold to a few buffers. Each engine has one clock gate at
-its centre, and gated branches are balanced with the free ones.
+trunks use double width and spacing. Each engine has one clock gate at its
+centre, and gated branches are balanced with the free ones.
+
+The SRAM clock pins are taken off the tree before it is built, because the
+tree builder would put them on a macro tree of their own, clocked well ahead
+of the registers. After the tree, each SRAM gets a clock buffer beside its
+pin. The buffers near one ungated leaf buffer share a root buffer, which
+twins that leaf buffer's driver and hangs on the net above it, so the SRAMs
+stand at the same depth as the register leaves. Root and SRAM buffers are
+sized so that each SRAM pin's arrival comes nearest the mean register
+arrival, which keeps the 50 ps of SRAM input hold to a few buffers. The SRAM
+clock pin takes 25 fF, about twice a register leaf's whole load. Hung
+directly on a register leaf, as first planned, it stretched the leaves near
+the syndrome banks by up to 70 um and broke the clock slew limit (runs r03
+and r05).
 
 ===========================  ==========  ============================
 Figure                       Target      Specification's limit
@@ -195,6 +217,17 @@ Vt mix
 
 Synthesis maps to LVT and RVT. SLVT is used only by timing repair and for
 clock buffers, and is held to at most 25% of the cells.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands since commit 4380b7b, with the outline above.
+The whole sign-off runs r03 to r06 on the full-size block called for no RTL
+change. Their misses were in the layout flow (the SRAM clock hookup, a scan
+chain that ended on a synchronizer, clock slew) and in the sign-off
+configuration, and every review finding had landed. After the freeze an RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded with it.
 
 ECO revision
 ------------

@@ -13,9 +13,10 @@ r02    90c11dd  GDS [2]         +70.8     0      +4.7       0         0      n/a
 r03    0d8756f  GDS, sign-off   +66.2     0      +10.3      0         0      8,933 um²
 r04    d3c5117  global route    +43.3     0      +10.0      8         n/a    n/a
 r05    52f6c65  GDS, sign-off   +104.9    0      +7.4       0         0      8,912 um²
+r06    edb9c4f  GDS, sign-off   +58.5     0      +7.6       0         0      8,855 um²
 =====  =======  ==============  ========  =====  =========  ========  =====  ==========
 
 [1] Before the clock tree, with ideal clocks. [2] An earlier netlist of the datapath, with the
 flow's clock-tree and routing stages as then drafted.
 
-Records: :doc:`r03`, :doc:`r05` (with r04).
+Records: :doc:`r03`, :doc:`r05` (with r04), :doc:`r06`.

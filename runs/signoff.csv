@@ -1,16 +1,16 @@
 name,figure,value
 wfu,bench_stall_cycles,0
 wfu,bench_window_cycles,285
-wfu,cell_area_um2,8912.21
+wfu,cell_area_um2,8855.47
 wfu,core_area_um2,44421.6
 wfu,die_area_um2,46349.8
 wfu,excepted_endpoints,984
 wfu,exceptions,15
-wfu,hold_slack_ns,0.007352
+wfu,hold_slack_ns,0.007581
 wfu,max_delays_ns,28.222
 wfu,period_ns,1.111
-wfu,power_mw,73.3556
-wfu,setup_slack_ns,0.104901
+wfu,power_mw,73.4913
+wfu,setup_slack_ns,0.058455
 wfu,synth_cells,51849
 wfu,timed_endpoints,56335
-wfu,wire_length_um,453531
+wfu,wire_length_um,450736
