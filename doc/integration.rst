@@ -81,7 +81,29 @@ so the 3% drop limit is shared between the levels.
 Hand-off views
 --------------
 
-``make final`` writes the routed DEF, GDS and netlist into
-``build/wfu/final/``. They are built from the repository and never committed.
-The abstract (LEF) and the timing views for each corner are not produced yet,
-so a parent level cannot yet be timed against this block.
+``make views`` builds the hand-off views of the routed block from the
+repository into ``build/wfu/views/``. They are never committed.
+
+=====================  ======================================================
+View                   Contents
+=====================  ======================================================
+``wfu.gds``            the merged layout
+``wfu.lef``            abstract: outline, pins, obstructions on the layers
+                       that the block occupies
+``wfu.v``              routed netlist
+``wfu.spef``           parasitics extracted from the routed layout
+``wfu.sdc``            the functional constraints without the driving cell
+``wfu_slow.lib``,      timing views at the slow (SS), typical (TT) and fast
+``wfu_typical.lib``,   (FF) corners, with the SRAMs' typical-only views in
+``wfu_fast.lib``       each, so arcs through an SRAM are estimates
+=====================  ======================================================
+
+Each timing view is written in a session that has only its own corner
+loaded, because with several corners the fast view takes the slow
+clock-to-output and hides hold misses at the parent. The constraints that
+the views are written from leave out ``set_driving_cell``, which a timing
+model would otherwise count into every input arc. The views leave out path
+exceptions given with ``-to`` (the maximum delays and hold false paths
+between the two clocks and from ``fab_rst_n``), so they can be tighter than
+the block is. On the layout of run r06, ``cor_valid`` leaves 389, 279 and 217 ps after
+``core_clk`` at the slow, typical and fast corners.

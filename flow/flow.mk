@@ -59,7 +59,7 @@ define stale
 endef
 
 .PHONY: synth floorplan place cts route eco final flow-check floorplan-check place-timing place-ir place-picture \
-  clock-check utilization-check vt-check layout-picture
+  clock-check utilization-check vt-check layout-picture views
 
 # synthesis at the slow corner
 synth: $(WFU_RESULTS)/1_2_yosys.v
@@ -183,6 +183,27 @@ utilization-check: $(WFU_FINAL_DEF)
 vt-check: $(WFU_FINAL_DEF)
 	WFU_LEFS="$(WFU_LEFS)" DEF=$(WFU_FINAL_DEF) MAX_SLVT_PCT=$(MAX_SLVT_PCT) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_vt_share.tcl
+
+# hand-off views of the routed block: GDS, abstract, netlist, parasitics, constraints, and a
+# timing view for each corner, each corner in a session of its own, since with several corners
+# loaded the fast view takes the slow clock-to-output. The views' constraints leave out the
+# driving cell, which a timing model would otherwise count into every input arc.
+WFU_VIEWS := $(WFU_BUILD)/views
+views: final
+	mkdir -p $(WFU_VIEWS)
+	grep -v '^set_driving_cell' $(WFU_SDC_FUNC) > $(WFU_VIEWS)/wfu.sdc
+	cp $(WFU_FINAL_GDS) $(WFU_VIEWS)/wfu.gds
+	for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$(WFU_CELL_LIBS)";; typical) libs="$(WFU_TYPICAL_LIBS)";; fast) libs="$(WFU_FAST_LIBS)";; esac; \
+	  CORNER=$$corner LIBS="$$libs $(WFU_SRAM_LIBS)" ODB=$(WFU_RESULTS)/6_final.odb SDC=$(WFU_VIEWS)/wfu.sdc \
+	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEWS=$(WFU_VIEWS) \
+	    $(OPENROAD_EXE) -exit -no_init -threads 8 $(FLOW_MK_DIR)/views.tcl > $(WFU_VIEWS)/$$corner.log 2>&1 \
+	    || { tail -20 $(WFU_VIEWS)/$$corner.log; exit 1; }; \
+	  test -s $(WFU_VIEWS)/wfu_$$corner.lib || { echo "no timing view for $$corner"; exit 1; }; \
+	done
+	for view in wfu.lef wfu.v wfu.spef wfu.gds wfu.sdc; do \
+	  test -s $(WFU_VIEWS)/$$view || { echo "missing view $$view"; exit 1; }; done
+	ls -l $(WFU_VIEWS)
 
 # picture of the routed block
 layout-picture: $(WFU_FINAL_DEF)

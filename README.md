@@ -72,6 +72,7 @@ which tool runs each step.
     make ci          # the test command: function sign-off, layout through placement, checks,
                      # equivalence, early sign-off, scan shift and reset simulations
     make final       # layout to GDS (build/wfu/final)
+    make views       # hand-off views: GDS, LEF, netlist, SPEF, SDC, Liberty at three corners
     make signoff     # layout to GDS, then the whole sign-off run
     make routed-checks            # clock tree, utilization, SLVT share, scan shift on the routed block
     make routed-checks-selftest   # each routed check must fail with its bound below the measured figure
