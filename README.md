@@ -38,6 +38,7 @@ Every figure is from the whole sign-off run r06 on the layout of commit edb9c4f,
 | IR drop | ≤ 3% | 1.02% |
 | DRC, LVS, routing layers, grid, electrical | clean | pass |
 | Gate simulation, equivalence, RTL check, crossings | pass | pass |
+| Equivalence of the placed netlist with the RTL (`make equivalence`, r06) | pass | pass |
 | Coverage (lines, branches) | ≥ 90% | 100%, 100% |
 | Mutants caught (all, control) | ≥ 85%, ≥ 70% | 96.7%, 90.0% |
 | Scan shift through all 17 chains, routed netlist (r06) | pass | pass |
@@ -54,12 +55,12 @@ RTL freeze is declared: the RTL stands as of commit 4380b7b, and the outline is 
 `flow/config.mk` as die (0, 0) to (271.02, 171.02) and core (2.16, 2.16) to (268.86, 168.86),
 in um. After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
-Open items, each a row in `signoff/pending`:
+The project's own equivalence proof of the placed netlist passes in CI. It treats an x in the
+RTL as don't-care: the commit block reads two arrays at an index with 32 codes for 28 entries
+(see [tools/README.rst](tools/README.rst)).
 
-- the project's own equivalence proof of the placed netlist, which stays undecided on the current
-  netlist; CI runs it and reports the miss, and the sign-off rtl and equiv checks prove the routed
-  netlist;
-- the specification's cell ceiling, which reads 100,000 where the plan has 50,000.
+The one open item, a row in `signoff/pending`, is the specification's cell ceiling, which reads
+100,000 where the plan has 50,000.
 
 The ECO revision (correction stream on the south edge, tighter port budgets) is not started.
 
