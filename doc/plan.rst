@@ -179,8 +179,11 @@ Clock tree
 The core tree is rooted at ``core_clk`` in the middle of the north edge and
 enters through a bank channel. Clock buffers are LVT, with SLVT where
 insertion needs it and within the Vt share. The wire is estimated on M5, and
-trunks use double width and spacing. Each engine has one clock gate at its
-centre, and gated branches are balanced with the free ones.
+trunks use double spacing. They keep the least width, because the kit's
+width tables allow no double width on M4 (0.024 or 0.12 um only), and the
+router wrote such wires back at the least width without the spacing. Each
+engine has one clock gate at its centre, and gated branches are balanced
+with the free ones.
 
 The SRAM clock pins are taken off the tree before it is built, because the
 tree builder would put them on a macro tree of their own, clocked well ahead
