@@ -59,7 +59,7 @@ define stale
 endef
 
 .PHONY: synth floorplan place cts route eco final flow-check floorplan-check place-timing place-ir place-picture \
-  clock-check utilization-check vt-check layout-picture views
+  clock-check utilization-check vt-check layout-picture floorplan-picture views
 
 # synthesis at the slow corner
 synth: $(WFU_RESULTS)/1_2_yosys.v
@@ -210,3 +210,11 @@ layout-picture: $(WFU_FINAL_DEF)
 	mkdir -p build/flow
 	QT_QPA_PLATFORM=offscreen WFU_LEFS="$(WFU_LEFS)" DEF=$(WFU_FINAL_DEF) IMAGE=doc/layout.png RESOLUTION=0.34 HIDE="M8 M9 V7 V8" \
 	  $(OPENROAD) -exit -no_init -no_splash $(FLOW_MK_DIR)/picture.tcl > build/flow/layout_picture.log 2>&1
+
+# floorplan picture of a routed block, or with DEF=... IMAGE=... of another revision
+# the DEF is not a prerequisite, since its rule would start the whole flow
+floorplan-picture: DEF ?= $(WFU_FINAL_DEF)
+floorplan-picture: IMAGE ?= doc/floorplan.png
+floorplan-picture:
+	@test -f $(DEF) || { echo "$(DEF) is missing"; exit 1; }
+	$(PYTHON_EXE) $(FLOW_MK_DIR)/floorplan_picture.py $(DEF) $(IMAGE) $(WFU_LEFS)
