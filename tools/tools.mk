@@ -25,17 +25,19 @@ synth_command = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNT
 empty :=
 space := $(empty) $(empty)
 comma := ,
-EQUIV_DIR   = $(realpath $(WFU_BUILD))/eqcheck
+EQUIV_NETLIST ?= $(WFU_PLACED_NETLIST)
+EQUIV_RUN     ?= eqcheck
+EQUIV_DIR   = $(realpath $(WFU_BUILD))/$(EQUIV_RUN)
 EQUIV_LIBS  = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(WFU_CELL_LIBS) $(WFU_SRAM_LIBS),'$(lib)')))
 
 .PHONY: equivalence
-equivalence: $(WFU_PLACED_NETLIST)
-	rm -rf $(WFU_BUILD)/eqcheck && mkdir -p $(WFU_BUILD)/eqcheck/in
+equivalence: $(EQUIV_NETLIST)
+	rm -rf $(WFU_BUILD)/$(EQUIV_RUN) && mkdir -p $(WFU_BUILD)/$(EQUIV_RUN)/in
 	$(SYNTH_EXE) ref --top $(WFU_TOP) $(addprefix --lib ,$(WFU_CELL_LIBS) $(WFU_SRAM_LIBS)) \
 	  $(addprefix -I ,$(WFU_RTL_INCLUDES)) --remove-port scan_out --threads $(EQUIV_THREADS) \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(WFU_RTL_FILES) \
-	  > $(WFU_BUILD)/eqcheck/ref.log 2>&1 || (tail -20 $(WFU_BUILD)/eqcheck/ref.log; exit 1)
-	$(PYTHON_EXE) scripts/drop_ports.py $(WFU_TOP) $(WFU_PLACED_NETLIST) $(EQUIV_DIR)/in/placed.v scan_out
+	  > $(WFU_BUILD)/$(EQUIV_RUN)/ref.log 2>&1 || (tail -20 $(WFU_BUILD)/$(EQUIV_RUN)/ref.log; exit 1)
+	$(PYTHON_EXE) scripts/drop_ports.py $(WFU_TOP) $(EQUIV_NETLIST) $(EQUIV_DIR)/in/placed.v scan_out
 	cp -r $(WFU_SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	sed -e 's|@TOP@|$(WFU_TOP)|g' -e "s|@LIBS@|$(EQUIV_LIBS)|" \
 	    -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
