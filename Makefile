@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 
 include flow/flow.mk
+include flow/revision.mk
 include scripts/simchecks.mk
 
 SIGNOFF ?= signoff

@@ -235,11 +235,150 @@ recorded with it.
 ECO revision
 ------------
 
-After the base revision is routed, the correction stream moves to the east
-half of the south edge and the two ECO budgets apply. The ECO is a script on
-the routed base database: no clock cell is added, resized or moved, no flop
-is added, at most 2,000 cells are added or resized and at most 1% of placed
-cells move. The output registers stay where they are. The bus runs 140 to
-200 um to the new pins, so each bit needs at most one repeater, sized and
-spaced by the method of the repeater reference ("Repeater insertion on a
-long wire", sections 2 and 3) applied to ASAP7 wires and buffers.
+After the base revision is routed, the top level moves the correction stream
+(``cor_valid``, ``cor_ready`` and ``cor_data[63:0]``) to the east half of the
+south edge, because the Pauli-frame unit is placed below the block, and the
+two ECO budgets apply. The ECO is a script on the routed base database and
+changes nothing of the RTL, the base constraints or the base scripts. Both
+revisions are delivered and meet the same limits.
+
+=================================  =============================  ==============================
+Item                               Base revision                  ECO revision
+=================================  =============================  ==============================
+correction pins                    east edge, M4, y 66.3 to       south edge, M5, x 135.51 to
+                                   72.6 um                        267.02 um, 2.02 um apart
+pin order, west to east            as the pin placer chose        ``cor_data[0]`` to
+                                                                  ``cor_data[63]``,
+                                                                  ``cor_valid``, ``cor_ready``
+ingest input delay                 611 ps (55%)                   611 ps (55%), unchanged
+correction output delay            444 ps (40%)                   555 ps (50%)
+``cor_ready`` input delay          500 ps (45%)                   500 ps (45%)
+=================================  =============================  ==============================
+
+The base revision is already closed at the ECO ingest budget, so the ECO
+constraints differ from the base ones only in the correction output delay.
+The new pins start at the die's midpoint and end one pin clearance (4 um)
+short of the south-east corner, on M5 tracks. A pin that would lie within
+0.2 um of a core-grid M5 strap moves east by whole tracks until it is clear,
+so that its wire can leave the edge straight. No pin moves by more than a
+fraction of the pitch, so the bit order holds. The boundary banks and their
+pins lie west of x = 81 um, and the supply pins are on M9 over the core, so
+no pin shape of either is near the new pins. The base order on the east
+edge was the pin placer's, not the bit order, so no order is kept from it.
+
+Repeaters
+~~~~~~~~~
+
+Each output bit leaves its register through an inverter and a port buffer
+(BUFx2, RVT for the data and LVT for ``cor_valid``) near the old pins at x = 247 to 268 um, y = 66 to 72 um. The
+port buffer stays in place and now drives a route of 70 to 205 um down to
+the corridor and west along it to the new pin. The repeaters are sized and
+spaced by the method of "Repeater insertion on a long wire": section 2
+inserts one buffer, compares sizes and keeps the faster, and section 3
+asks for the number and places of repeaters that minimize the delay between
+fixed endpoints, found analytically before any trial. The formulas below
+are this plan's solution of that problem. The wire and cell figures below are from the kit's RC
+table (M4 and M5) and its slow-corner Liberty, with the delay taken as
+``d0 + R (C_wire + C_load)`` for a cell and as the Elmore delay for a wire.
+
+==========================  ========================================
+Figure                      Value
+==========================  ========================================
+wire resistance ``r``       0.020 kOhm/um
+wire capacitance ``c``      0.18 fF/um
+port buffer, BUFx2 RVT      R = 3.22 kOhm, d0 = 26.3 ps, C = 0.51 fF
+repeater, BUFx4f LVT        R = 1.29 kOhm, d0 = 19.5 ps, C = 0.98 fF
+port load                   5 fF (the specification's)
+==========================  ========================================
+
+Equal repeaters of drive ``R`` and input ``C`` are best spaced at
+``l = sqrt(2 (d0 + R C) / (r c))``, which is 107 um for BUFx4f. A route of
+length ``L`` is best cut into ``L / l`` segments, so the routes of 70 to
+205 um take at most one repeater each. Between a driver of resistance
+``Rd`` and a load ``CL``, one repeater is best placed at
+``x = L/2 + (R - Rd) / 2r + (CL - C) / 2c`` from the driver, which is
+``L/2 - 37.1 um`` here. For the longest route (205 um) that is 65 um from
+the port buffer, at the foot of its drop into the corridor.
+
+=========================  =====================  =============
+Longest route, 205 um      Repeater place         Estimate
+=========================  =====================  =============
+no repeater                                       257 ps
+BUFx2 LVT                  98 um from the driver  217 ps
+BUFx4f LVT                 65 um                  183 ps
+BUFx6f LVT                 54 um                  170 ps
+=========================  =====================  =============
+
+BUFx4f is chosen. BUFx6f gains 13 ps more on a path with over 150 ps of
+slack, with 25% more area and 18% more input load, and its best place lies
+above the corridor. For each output bit the script computes both estimates from the
+placed positions. It inserts a repeater where one gains at least 10 ps,
+placed at ``x`` along the route (down from the port buffer, then west), but
+never above the corridor's top row, since a place in the placed logic would
+move neighbouring cells. A repeater held at the corridor's edge costs a few
+ps against the optimum, because the delay is flat near it.
+
+``cor_ready`` enters at the east end of the new pins and runs about 95 um to
+its first cell, a hold buffer (BUFx4, RVT) ahead of the input buffer beside
+the output registers' load enables (x = 245 um, y = 75 um), driven by the
+specification's BUFx4. The estimate adds about
+40 ps against 578 ps inside the block, and a repeater would gain nothing,
+so none is added.
+
+Timing
+~~~~~~
+
+Slacks at the slow corner on the routed base database (run r06's
+parasitics), with the ECO constraints applied and the pins still on the
+east edge, and the estimate after the move:
+
+=====================  ================  ==============  ==================
+Path                   Budget            Base pins       After, estimated
+=====================  ================  ==============  ==================
+``cor_data``           555 ps (50%)      +259 to +306    above +150 ps
+``cor_valid``          555 ps (50%)      +116 ps         about +70 ps
+``cor_ready``          500 ps (45%)      +144 ps         about +105 ps
+ingest inputs          611 ps (55%)      as signed off   unchanged
+=====================  ================  ==============  ==================
+
+``cor_valid`` is the tightest, because the valid bit is gated by the core
+reset state after its register. Its pin sits at the east end, nearest its
+port buffer. Hold at the moved ports only gains from the longer wires.
+
+Holding the rest still
+~~~~~~~~~~~~~~~~~~~~~~
+
+No placement or legalization step runs on the existing cells, so no clock
+cell, flop, SRAM or logic cell can move. The base filled every free site
+with decap and filler cells, so each repeater takes the nearest run of
+them in a corridor row that is wide enough. The script removes the decaps
+and fillers under the repeater, places it on a legal site in the row's
+orientation, and fills the leftover sites with filler cells of their own
+prefix. New decaps are not placed after routing, because their M1 shapes
+could meet routed wires. The run fails if a new filler lies outside the
+sites that the repeaters freed, or if ``check_placement`` finds a fault. The clock nets, their drivers and
+sinks, and every clock cell's master, place and orientation are recorded
+before and after and compared.
+
+Routing is incremental. The 66 moved nets lose their wires, the repeaters'
+new nets are added, and global routing and detailed routing run on those
+nets only. A net that the detailed router stops on (a pin without an access
+point) loses its wires too and is routed again, and is counted as rerouted.
+The database is then extracted, timed at the slow and fast corners, and
+written with its DEF and GDS.
+
+================================  =================  ===========================
+Rule                              Limit              Planned
+================================  =================  ===========================
+clock cells added, resized, moved none               none
+flops added                       none               none
+flops moved                       none expected      none
+cells added or resized            2,000              about 52 repeaters and the
+                                                     fillers of their gaps
+placed cells moved                1% of the base's   none
+                                  placed cells
+SRAMs                             untouched          untouched
+================================  =================  ===========================
+
+The 1% counts the base's placed standard cells without fillers, decaps and
+taps (60,082 in run r06), so 600 cells.

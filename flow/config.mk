@@ -56,6 +56,7 @@ export IO_PLACER_V    = M5
 include $(FLOW_SETTINGS_DIR)/cts.mk
 include $(FLOW_SETTINGS_DIR)/route.mk
 include $(FLOW_SETTINGS_DIR)/eco.mk
+include $(FLOW_SETTINGS_DIR)/eco_revision.mk
 
 # every stage
 export SKIP_REPORT_METRICS = 1

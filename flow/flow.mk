@@ -155,7 +155,7 @@ flow-check: $(WFU_PLACED_DEF)
 floorplan-check: $(WFU_PLACED_DEF) $(WFU_FLOORPLAN_DEF)
 	WFU_LEFS="$(WFU_LEFS)" FLOORPLAN_DEF=$(WFU_FLOORPLAN_DEF) PLACED_DEF=$(WFU_PLACED_DEF) \
 	  CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) FLOORPLAN_UTIL=$(FLOORPLAN_UTIL) \
-	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) WFU_REVISION=$(or $(WFU_REVISION),base) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # checks of the routed block that the sign-off leaves to the project; the bounds are the plan's

@@ -175,8 +175,12 @@ proc port_side {bterm} {
   if {[$box yMin] <= [$die yMin]} { return south }
   return inside
 }
+# the eco revision moves the correction stream to the east half of the south edge, in bit order
+set revision [expr {[info exists ::env(WFU_REVISION)] ? $::env(WFU_REVISION) : "base"}]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set pin_clearance [expr {round(4.0 * $dbu)}]
 set problems {}
+set correction_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
@@ -184,7 +188,7 @@ foreach bterm [$block getBTerms] {
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   switch -regexp -- $name {
     {^ing_}                        { set want west }
-    {^cor_}                        { set want east }
+    {^cor_}                        { set want [expr {$revision eq "eco" ? "south_east" : "east"}] }
     {^(ahb_|irq$|fab_clk$|fab_rst_n$)} { set want north_east }
     {^(scan_|core_rst_n$)}         { set want north }
     {^core_clk$}                   { set want north_middle }
@@ -193,6 +197,13 @@ foreach bterm [$block getBTerms] {
   switch -- $want {
     north_east {
       if {$side ne "north" || ([$box xMin] + [$box xMax]) / 2 < $middle} { lappend problems "$name is on the $side edge, not the east half of the north edge" }
+    }
+    south_east {
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$side ne "south" || $centre < $middle || [$box xMax] > [$die xMax] - $pin_clearance} {
+        lappend problems "$name is not on the east half of the south edge, clear of the corner"
+      }
+      lappend correction_pins [list $name $centre]
     }
     north_middle {
       if {$side ne "north" || abs(([$box xMin] + [$box xMax]) / 2 - $middle) > 2 * $dbu} { lappend problems "$name is not in the middle of the north edge" }
@@ -203,7 +214,16 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-verdict "pin sides" $problems
+if {$revision eq "eco"} {
+  set order {}
+  for {set bit 0} {$bit < 64} {incr bit} { lappend order "cor_data\[$bit\]" }
+  lappend order cor_valid cor_ready
+  set placed [lmap pin [lsort -integer -index 1 $correction_pins] { lindex $pin 0 }]
+  if {$placed ne $order} {
+    lappend problems "the correction pins are not in bit order west to east: [lrange $placed 0 5] ..."
+  }
+}
+verdict "pin sides ($revision revision)" $problems
 
 # scan chains: 17 chains from scan_in[i] to scan_out[i], 0 to 15 on core_clk in equal parts and 16 on
 # fab_clk, every scan flop on one chain, no chain ending on a synchronizer's first stage
