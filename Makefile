@@ -6,8 +6,10 @@ include scripts/simchecks.mk
 
 SIGNOFF ?= signoff
 CONFIG  := signoff/wfu.toml
+ECO_CONFIG := signoff/wfu_eco.toml
 
-.PHONY: all ci test equivalence-ci bench signoff-function signoff-early signoff routed-checks routed-checks-selftest
+.PHONY: all ci test equivalence-ci bench signoff-function signoff-early signoff project-checks release routed-checks \
+  routed-checks-selftest
 
 all: place
 
@@ -25,8 +27,21 @@ signoff-function:
 signoff-early: $(WFU_PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(WFU_PLACED_DEF)
 
-signoff: final
-	$(SIGNOFF) run $(CONFIG)
+# release: both revisions from the repository, the whole sign-off of each level, the project's
+# own checks of both routed revisions, then the release bars of both levels; a level's whole run
+# and its release run read the same layout
+SIGNOFF_CORES ?= 8
+signoff: final eco-revision
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory project-checks
+	$(MAKE) --no-print-directory release
+
+project-checks: routed-checks routed-checks-selftest eco-checks eco-equivalence
+
+release:
+	$(SIGNOFF) run $(CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/wfu_release
+	$(SIGNOFF) run $(ECO_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/wfu_eco_release
 
 # the project's own checks of the routed block
 routed-checks: clock-check utilization-check vt-check

@@ -176,16 +176,21 @@ foreach net [$block getNets] {
     }
   }
 }
+# a pin goes east off a strap, or west where that would pass the east end; the end stands one
+# track inside the clearance, since the pin is snapped to the nearest track
+set east_end [expr {[dbu $pin_east] - $track}]
 set index 0
 foreach port $ports {
-  set x [dbu [expr {$pin_west + $index * $pitch}]]
+  set x [expr {min([dbu [expr {$pin_west + $index * $pitch}]], $east_end)}]
+  set step $track
   set moved 1
   while {$moved} {
     set moved 0
     foreach strap $straps {
       lassign $strap x0 x1
       if {$x > $x0 - [dbu 0.2] && $x < $x1 + [dbu 0.2]} {
-        set x [expr {$x + $track}]
+        if {$x + $step > $east_end} { set step [expr {-$track}] }
+        set x [expr {$x + $step}]
         set moved 1
       }
     }

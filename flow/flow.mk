@@ -59,7 +59,7 @@ define stale
 endef
 
 .PHONY: synth floorplan place cts route eco final flow-check floorplan-check place-timing place-ir place-picture \
-  clock-check utilization-check vt-check layout-picture floorplan-picture views
+  clock-check utilization-check vt-check layout-picture floorplan-picture views-base
 
 # synthesis at the slow corner
 synth: $(WFU_RESULTS)/1_2_yosys.v
@@ -184,26 +184,32 @@ vt-check: $(WFU_FINAL_DEF)
 	WFU_LEFS="$(WFU_LEFS)" DEF=$(WFU_FINAL_DEF) MAX_SLVT_PCT=$(MAX_SLVT_PCT) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_vt_share.tcl
 
-# hand-off views of the routed block: GDS, abstract, netlist, parasitics, constraints, and a
-# timing view for each corner, each corner in a session of its own, since with several corners
-# loaded the fast view takes the slow clock-to-output. The views' constraints leave out the
-# driving cell, which a timing model would otherwise count into every input arc.
-WFU_VIEWS := $(WFU_BUILD)/views
-views: final
-	mkdir -p $(WFU_VIEWS)
-	grep -v '^set_driving_cell' $(WFU_SDC_FUNC) > $(WFU_VIEWS)/wfu.sdc
-	cp $(WFU_FINAL_GDS) $(WFU_VIEWS)/wfu.gds
+# hand-off views of a routed revision: GDS, abstract, netlist, parasitics, constraints by mode,
+# and a timing view for each corner, each corner in a session of its own, since with several
+# corners loaded the fast view takes the slow clock-to-output. The views' constraints leave out
+# the driving cell, which a timing model would otherwise count into every input arc.
+# $(1) database, $(2) GDS, $(3) and $(4) the func and shift constraints, $(5) the views' folder
+define views_recipe
+	mkdir -p $(5)
+	grep -v '^set_driving_cell' $(3) > $(5)/wfu_func.sdc
+	grep -v '^set_driving_cell' $(4) > $(5)/wfu_shift.sdc
+	cp $(2) $(5)/wfu.gds
 	for corner in slow typical fast; do \
 	  case $$corner in slow) libs="$(WFU_CELL_LIBS)";; typical) libs="$(WFU_TYPICAL_LIBS)";; fast) libs="$(WFU_FAST_LIBS)";; esac; \
-	  CORNER=$$corner LIBS="$$libs $(WFU_SRAM_LIBS)" ODB=$(WFU_RESULTS)/6_final.odb SDC=$(WFU_VIEWS)/wfu.sdc \
-	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEWS=$(WFU_VIEWS) \
-	    $(OPENROAD_EXE) -exit -no_init -threads 8 $(FLOW_MK_DIR)/views.tcl > $(WFU_VIEWS)/$$corner.log 2>&1 \
-	    || { tail -20 $(WFU_VIEWS)/$$corner.log; exit 1; }; \
-	  test -s $(WFU_VIEWS)/wfu_$$corner.lib || { echo "no timing view for $$corner"; exit 1; }; \
+	  CORNER=$$corner LIBS="$$libs $(WFU_SRAM_LIBS)" ODB=$(1) SDC=$(5)/wfu_func.sdc \
+	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEWS=$(5) \
+	    $(OPENROAD_EXE) -exit -no_init -threads 8 $(FLOW_MK_DIR)/views.tcl > $(5)/$$corner.log 2>&1 \
+	    || { tail -20 $(5)/$$corner.log; exit 1; }; \
+	  test -s $(5)/wfu_$$corner.lib || { echo "no timing view for $$corner"; exit 1; }; \
 	done
-	for view in wfu.lef wfu.v wfu.spef wfu.gds wfu.sdc; do \
-	  test -s $(WFU_VIEWS)/$$view || { echo "missing view $$view"; exit 1; }; done
-	ls -l $(WFU_VIEWS)
+	for view in wfu.lef wfu.v wfu.spef wfu.gds wfu_func.sdc wfu_shift.sdc; do \
+	  test -s $(5)/$$view || { echo "missing view $(5)/$$view"; exit 1; }; done
+	ls -l $(5)
+endef
+
+WFU_VIEWS := $(WFU_BUILD)/views
+views-base: final
+	$(call views_recipe,$(WFU_RESULTS)/6_final.odb,$(WFU_FINAL_GDS),$(WFU_SDC_FUNC),$(WFU_SDC_SHIFT),$(WFU_VIEWS))
 
 # picture of the routed block
 layout-picture: $(WFU_FINAL_DEF)

@@ -7,7 +7,7 @@ WFU_ECO_SDC_FUNC  := constraints/wfu_eco_func.sdc
 WFU_ECO_SDC_SHIFT := constraints/wfu_eco_shift.sdc
 ECO_ORFS_MAKE = $(ORFS_MAKE) FLOW_VARIANT=eco SDC_FILE=$(abspath $(WFU_ECO_SDC_FUNC))
 
-.PHONY: eco-revision
+.PHONY: eco-revision views-eco views
 
 # the script starts from the base's final database and writes 6_1_fill.odb of its own variant;
 # the stock final report and GDS merge then run on it
@@ -34,8 +34,8 @@ eco-revision: final
 # half of the south edge, in bit order), the clock tree with the SRAM pins, utilization, Vt share
 # and the scan shift through every chain of the eco netlist
 ECO_CHECK_VARS = WFU_FINAL=$(WFU_ECO_FINAL) WFU_FINAL_DEF=$(WFU_ECO_FINAL)/final.def WFU_SDC_FUNC=$(WFU_ECO_SDC_FUNC)
-.PHONY: eco-checks eco-pin-check eco-pin-check-selftest
-eco-checks: eco-pin-check eco-pin-check-selftest
+.PHONY: eco-checks eco-pin-check eco-pin-check-selftest eco-equivalence routing-layer-selftest
+eco-checks: eco-pin-check eco-pin-check-selftest routing-layer-selftest
 	$(MAKE) --no-print-directory clock-check utilization-check vt-check $(ECO_CHECK_VARS)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(WFU_ECO_FINAL)/final.v SCAN_RUN=scan_eco
 
@@ -48,3 +48,23 @@ eco-pin-check-selftest: final
 	    > $(WFU_ECO_FINAL)/pin_selftest.log 2>&1; then echo "FAIL the eco pin check passed on the base pins"; exit 1; fi
 	@grep -m3 "cor_" $(WFU_ECO_FINAL)/pin_selftest.log
 	@echo "PASS eco pin check fails on the base pins"
+
+# hand-off views of the eco revision, and of both
+views-eco: eco-revision
+	$(call views_recipe,$(WFU_ECO_RESULTS)/6_final.odb,$(WFU_ECO_FINAL)/final.gds,$(WFU_ECO_SDC_FUNC),$(WFU_ECO_SDC_SHIFT),build/wfu_eco/views)
+
+views: views-base views-eco
+
+# the routing-layer part of the same check must fail on a copy of the eco DEF with one signal
+# wire moved from M7 to M8
+routing-layer-selftest: eco-revision
+	awk '/^NETS/ { nets = 1 } nets && !done && $$1 == "NEW" && $$2 == "M7" { sub(/NEW M7/, "NEW M8"); done = 1 } { print }' \
+	  $(WFU_ECO_FINAL)/final.def > $(WFU_ECO_FINAL)/layer_fault.def
+	@if $(MAKE) --no-print-directory floorplan-check WFU_PLACED_DEF=$(WFU_ECO_FINAL)/layer_fault.def WFU_REVISION=eco \
+	    > $(WFU_ECO_FINAL)/layer_selftest.log 2>&1; then echo "FAIL the routing-layer check passed on a wire on M8"; exit 1; fi
+	@grep -m1 "routed on M8" $(WFU_ECO_FINAL)/layer_selftest.log || { echo "FAIL no wire on M8 was reported"; exit 1; }
+	@echo "PASS routing-layer check fails on a signal wire on M8"
+
+# the eco netlist against the frozen RTL, with the base job's settings
+eco-equivalence: eco-revision
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(WFU_ECO_FINAL)/final.v EQUIV_RUN=eqcheck_eco

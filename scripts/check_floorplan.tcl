@@ -352,7 +352,7 @@ foreach net [$block getNets] {
   if {!$supply && $wire ne "NULL"} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    while {[set opcode [$decoder next]] ne "END_DECODE"} {
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
       set layer [$decoder getLayer]
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { lappend problems "net [$net getName] is routed on [$layer getName]"; break }
     }
