@@ -152,8 +152,10 @@ flow-check: $(WFU_PLACED_DEF)
 	WFU_LEFS="$(WFU_LEFS)" WFU_LIBS="$(WFU_CELL_LIBS) $(WFU_SRAM_LIBS)" OPENROAD=$(OPENROAD) \
 	  $(PYTHON_EXE) scripts/check_flow.py $(WFU_PLACED_DEF) $(WFU_SDC_FUNC) $(WFU_SDC_SHIFT)
 
-floorplan-check: $(WFU_PLACED_DEF) $(WFU_FLOORPLAN_DEF)
-	WFU_LEFS="$(WFU_LEFS)" FLOORPLAN_DEF=$(WFU_FLOORPLAN_DEF) PLACED_DEF=$(WFU_PLACED_DEF) \
+# the placed or routed layout that the check reads; the eco revision gives its own
+CHECK_PLACED_DEF ?= $(WFU_PLACED_DEF)
+floorplan-check: $(CHECK_PLACED_DEF) $(WFU_FLOORPLAN_DEF)
+	WFU_LEFS="$(WFU_LEFS)" FLOORPLAN_DEF=$(WFU_FLOORPLAN_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) \
 	  CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) FLOORPLAN_UTIL=$(FLOORPLAN_UTIL) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) WFU_REVISION=$(or $(WFU_REVISION),base) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
@@ -165,23 +167,28 @@ CLOCK_MAX_SKEW_PS      ?= 50
 MAX_UTIL_PCT           ?= 60
 MAX_SLVT_PCT           ?= 25
 # clock tree: insertion and skew at the slow and fast corners, on extracted parasitics
-CLOCK_CHECK = WFU_LEFS="$(WFU_LEFS)" DEF=$(WFU_FINAL_DEF) SDC=$(WFU_SDC_FUNC) \
+# the routed layout that the checks read, and the folder of their logs; the eco revision gives
+# its own, so that the base's final step is never run with the eco's folders
+CHECK_DEF ?= $(WFU_FINAL_DEF)
+CHECK_DIR ?= $(WFU_FINAL)
+CHECK_SDC ?= $(WFU_SDC_FUNC)
+CLOCK_CHECK = WFU_LEFS="$(WFU_LEFS)" DEF=$(CHECK_DEF) SDC=$(CHECK_SDC) \
   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) \
   $(OPENROAD) -exit -no_init -no_splash -threads 8 scripts/check_clock_tree.tcl
-clock-check: $(WFU_FINAL_DEF)
-	CORNER=slow LIBS="$(WFU_CELL_LIBS) $(WFU_SRAM_LIBS)" $(CLOCK_CHECK) > $(WFU_FINAL)/clock_slow.log 2>&1; \
-	  status=$$?; grep -E "^(corner|macro|register|FAIL|pass|Error)" $(WFU_FINAL)/clock_slow.log; test $$status = 0
-	CORNER=fast LIBS="$(WFU_FAST_LIBS) $(WFU_SRAM_LIBS)" $(CLOCK_CHECK) > $(WFU_FINAL)/clock_fast.log 2>&1; \
-	  status=$$?; grep -E "^(corner|macro|register|FAIL|pass|Error)" $(WFU_FINAL)/clock_fast.log; test $$status = 0
+clock-check: $(CHECK_DEF)
+	CORNER=slow LIBS="$(WFU_CELL_LIBS) $(WFU_SRAM_LIBS)" $(CLOCK_CHECK) > $(CHECK_DIR)/clock_slow.log 2>&1; \
+	  status=$$?; grep -E "^(corner|macro|register|FAIL|pass|Error)" $(CHECK_DIR)/clock_slow.log; test $$status = 0
+	CORNER=fast LIBS="$(WFU_FAST_LIBS) $(WFU_SRAM_LIBS)" $(CLOCK_CHECK) > $(CHECK_DIR)/clock_fast.log 2>&1; \
+	  status=$$?; grep -E "^(corner|macro|register|FAIL|pass|Error)" $(CHECK_DIR)/clock_fast.log; test $$status = 0
 
 # the outline's utilization (cells and macros over the core) may grow 7 points over the
 # floorplan's 53% through the tree, repair and routing
-utilization-check: $(WFU_FINAL_DEF)
-	WFU_LEFS="$(WFU_LEFS)" DEF=$(WFU_FINAL_DEF) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) MAX_UTIL=$(MAX_UTIL_PCT) \
+utilization-check: $(CHECK_DEF)
+	WFU_LEFS="$(WFU_LEFS)" DEF=$(CHECK_DEF) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) MAX_UTIL=$(MAX_UTIL_PCT) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_utilization.tcl
 
-vt-check: $(WFU_FINAL_DEF)
-	WFU_LEFS="$(WFU_LEFS)" DEF=$(WFU_FINAL_DEF) MAX_SLVT_PCT=$(MAX_SLVT_PCT) \
+vt-check: $(CHECK_DEF)
+	WFU_LEFS="$(WFU_LEFS)" DEF=$(CHECK_DEF) MAX_SLVT_PCT=$(MAX_SLVT_PCT) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_vt_share.tcl
 
 # hand-off views of a routed revision: GDS, abstract, netlist, parasitics, constraints by mode,

@@ -26,25 +26,25 @@ eco-revision: final
 	  $(ECO_ORFS_MAKE) do-6_report do-gds > $(WFU_ECO_LOGS)/6_finish.log 2>&1 || (tail -30 $(WFU_ECO_LOGS)/6_finish.log; exit 1); \
 	  cp $(WFU_ECO_RESULTS)/6_1_fill.sdc $(WFU_ECO_RESULTS)/6_final.sdc; \
 	fi
-	cp -u $(WFU_ECO_RESULTS)/6_final.def $(WFU_ECO_FINAL)/final.def
-	cp -u $(WFU_ECO_RESULTS)/6_final.gds $(WFU_ECO_FINAL)/final.gds
-	cp -u $(WFU_ECO_RESULTS)/6_final.v $(WFU_ECO_FINAL)/final.v
+	cp $(WFU_ECO_RESULTS)/6_final.def $(WFU_ECO_FINAL)/final.def
+	cp $(WFU_ECO_RESULTS)/6_final.gds $(WFU_ECO_FINAL)/final.gds
+	cp $(WFU_ECO_RESULTS)/6_final.v $(WFU_ECO_FINAL)/final.v
 
 # the project's checks on the eco revision: floorplan and pins (the correction pins on the east
 # half of the south edge, in bit order), the clock tree with the SRAM pins, utilization, Vt share
 # and the scan shift through every chain of the eco netlist
-ECO_CHECK_VARS = WFU_FINAL=$(WFU_ECO_FINAL) WFU_FINAL_DEF=$(WFU_ECO_FINAL)/final.def WFU_SDC_FUNC=$(WFU_ECO_SDC_FUNC)
+ECO_CHECK_VARS = CHECK_DIR=$(WFU_ECO_FINAL) CHECK_DEF=$(WFU_ECO_FINAL)/final.def CHECK_SDC=$(WFU_ECO_SDC_FUNC)
 .PHONY: eco-checks eco-pin-check eco-pin-check-selftest eco-equivalence routing-layer-selftest
 eco-checks: eco-pin-check eco-pin-check-selftest routing-layer-selftest
 	$(MAKE) --no-print-directory clock-check utilization-check vt-check $(ECO_CHECK_VARS)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(WFU_ECO_FINAL)/final.v SCAN_RUN=scan_eco
 
 eco-pin-check: eco-revision
-	$(MAKE) --no-print-directory floorplan-check WFU_PLACED_DEF=$(WFU_ECO_FINAL)/final.def WFU_REVISION=eco
+	$(MAKE) --no-print-directory floorplan-check CHECK_PLACED_DEF=$(WFU_ECO_FINAL)/final.def WFU_REVISION=eco
 
 # the same check must fail on the base's pin placement
 eco-pin-check-selftest: final
-	@if $(MAKE) --no-print-directory floorplan-check WFU_PLACED_DEF=$(WFU_FINAL_DEF) WFU_REVISION=eco \
+	@if $(MAKE) --no-print-directory floorplan-check CHECK_PLACED_DEF=$(WFU_FINAL_DEF) WFU_REVISION=eco \
 	    > $(WFU_ECO_FINAL)/pin_selftest.log 2>&1; then echo "FAIL the eco pin check passed on the base pins"; exit 1; fi
 	@grep -m3 "cor_" $(WFU_ECO_FINAL)/pin_selftest.log
 	@echo "PASS eco pin check fails on the base pins"
@@ -60,7 +60,7 @@ views: views-base views-eco
 routing-layer-selftest: eco-revision
 	awk '/^NETS/ { nets = 1 } nets && !done && $$1 == "NEW" && $$2 == "M7" { sub(/NEW M7/, "NEW M8"); done = 1 } { print }' \
 	  $(WFU_ECO_FINAL)/final.def > $(WFU_ECO_FINAL)/layer_fault.def
-	@if $(MAKE) --no-print-directory floorplan-check WFU_PLACED_DEF=$(WFU_ECO_FINAL)/layer_fault.def WFU_REVISION=eco \
+	@if $(MAKE) --no-print-directory floorplan-check CHECK_PLACED_DEF=$(WFU_ECO_FINAL)/layer_fault.def WFU_REVISION=eco \
 	    > $(WFU_ECO_FINAL)/layer_selftest.log 2>&1; then echo "FAIL the routing-layer check passed on a wire on M8"; exit 1; fi
 	@grep -m1 "routed on M8" $(WFU_ECO_FINAL)/layer_selftest.log || { echo "FAIL no wire on M8 was reported"; exit 1; }
 	@echo "PASS routing-layer check fails on a signal wire on M8"
