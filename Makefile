@@ -14,7 +14,8 @@ ECO_CONFIG := signoff/wfu_eco.toml
 all: place
 
 # the checks that run on every landing
-ci: signoff-function place flow-check floorplan-check equivalence-ci signoff-early scan-shift reset-xcheck
+ci: signoff-function place flow-check floorplan-check equivalence-ci signoff-early scan-shift reset-xcheck \
+  bench-assertions
 
 test: ci
 

@@ -33,6 +33,12 @@ needs a defined value after reset has a synchronous reset on ``reset``, the
 registered output of the core reset synchronizer. Wide data registers that
 are always written before they are read have none.
 
+A wrapper registers a granted access (a read or a write) at edge 1 and
+drives the macro at edge 2. The chip enable of an SRAM is asserted only in a
+cycle with an access to that SRAM, and in every such cycle. It is low after
+reset. Address, write enable and write data are loaded only with an access
+and hold their values while the SRAM is idle.
+
 Ingest
 ------
 
@@ -121,11 +127,24 @@ patch and the slot ranges of each flag kind, after the engine's
 Row crossbar and syndrome banks
 -------------------------------
 
-Each syndrome bank has one port. An ingest write to a bank always wins.
-Otherwise the bank's arbiter grants one engine among those requesting it,
-in round robin, so a read waits for at most three others. After a grant to
-engine ``g`` the order is ``g + 1``, ``g + 2``, ``g + 3``, ``g``, modulo 4.
-The order is decoded into six registered order bits per bank, so a grant is
+Each syndrome bank has one port and an arbiter of its own. An engine
+requests one bank at a time. In a cycle with an ingest write to the bank,
+no engine is granted. Otherwise the bank grants exactly one engine if any
+requests it, namely the first requester in the bank's current order, and no
+engine if none does. The order changes only with a grant, to the one below.
+
+=======================  ========================
+Last grant of the bank   Order of the next grant
+=======================  ========================
+engine 0                 1, 2, 3, 0
+engine 1                 2, 3, 0, 1
+engine 2                 3, 0, 1, 2
+engine 3, or reset       0, 1, 2, 3
+=======================  ========================
+
+A waiting request is therefore served after at most three grants to other
+engines, plus the ingest writes to that bank. The order is decoded into six
+registered order bits per bank, one for each pair of engines, so a grant is
 one AND-OR level behind the requests. ``row_request_ready`` is the OR of an
 engine's grants over the eight banks.
 
@@ -163,14 +182,17 @@ Address bits   Field
 4 to 0         export index, 0 to 31
 =============  ==============================================
 
-Each bank has a round robin arbiter over the four engines with the fixed
-order 0, 1, 2, 3, starting after the last engine served (engine 0 first after
-reset). Reads and writes are served alike. The granted address, write enable
-and write data are registered at the bank at edge 1, the array is accessed
-at edge 2 and the read data register is loaded at edge 3. The read data goes
-to the engine through the read select without a further register, so it is
-seen on ``boundary_read_valid`` and ``boundary_read_data`` in the cycle after
-edge 3 and captured by the engine at edge 4.
+Each bank has an arbiter over the four engines with the rule of the syndrome
+banks, without ingest writes. The first requester after the last engine
+served, in the order 0, 1, 2, 3 and round again, is granted, and engine 0
+comes first after reset. Reads and writes are served alike, so every cycle
+in which an engine requests a bank is an access to it. The granted address,
+write enable and write data are registered at the bank at edge 1, the array
+is accessed at edge 2 and the read data register is loaded at edge 3. The
+read data goes to the engine through the read select without a further
+register, so it is seen on ``boundary_read_valid`` and
+``boundary_read_data`` in the cycle after edge 3 and captured by the engine
+at edge 4.
 
 Matching banks
 --------------
@@ -290,9 +312,11 @@ streams, modulo 64. Window indices restart with each stream and cannot order
 windows of consecutive streams. A patch never has more than 28 windows
 outstanding, so the numbers cannot alias. A finished entry whose number is
 the next of its patch is a candidate. The candidates are registered, and one
-is picked in round robin over the entries. Its ``record_count + 1`` rows are
-read in turn, so a window leaves as one block with the end record last, and
-the next block starts only after that.
+is picked in round robin over the entries. Only a candidate can be picked,
+so the pick always names one of the 28 entries, and the entry's patch and
+record count are read from the table in the cycle after the pick. Its
+``record_count + 1`` rows are read in turn, so a window leaves as one block
+with the end record last, and the next block starts only after that.
 
 ======  ===============================================================
 Edge    Step

@@ -222,3 +222,199 @@ Second review
      - fixed
      - ``ahb``, a read right behind a write to ``IRQ_ENABLE`` and to
        ``CTRL``
+
+ECO plan review
+---------------
+
+The ECO section of the plan was reviewed against the requirements and the
+repeater reference before the script was run on the full block. Cases E1 to
+E5 are the hazards that the review had to cover in any case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 10 20
+
+   * - Case
+     - Failing case
+     - Fix
+     - Status
+     - Covered by
+   * - E1
+     - A legalization step after the edits moves clock buffers, clock
+       gates, SRAM clock buffers or flops. 28 flops of engine 1 sit inside
+       the corridor.
+     - No placement, legalization or repair step runs on existing cells.
+       Repeaters go onto free sites, and the script stops if any cell other
+       than a decap or filler moved, was resized or removed, or if the
+       clocked cell count changed.
+     - fixed
+     - ECO change report (cells moved 0); sign-off ``frozen`` keeps
+       ``clock_tree`` and ``logic``
+   * - E2
+     - The sign-off's ``frozen`` figures may count the decaps and fillers
+       that the ECO removes and puts back, which a global refill would
+       multiply.
+     - Only the decaps and fillers under each repeater are removed, by name,
+       and only the freed sites are filled again, under their own prefix.
+       The run fails if a new filler lies outside them. The sign-off counts
+       no fill cell: 52 cells added and 0 removed, against 85 fill cells
+       removed and 379 added by the script's own count.
+     - fixed
+     - ECO change report; sign-off figures ``cells_added`` and
+       ``cells_removed``
+   * - E3
+     - ``cor_ready`` enters on the south edge and runs about 95 um to the
+       output registers' load enables, against 578 ps.
+     - Timed with the rest. A repeater would gain nothing, so none is
+       added; it keeps the base's hold buffer and input buffer.
+     - fixed
+     - ECO change report, ``correction_in`` slack at both corners; sign-off
+       ``slack``
+   * - E4
+     - An incremental detailed route stops on a pin without an access point
+       on a net that was not touched (DRT-1231), or a plain global route
+       re-guides every net.
+     - Global routing runs as an incremental session around the edits, and
+       the detailed router loads every sound wire. A stop would end the
+       run, with the net named, for its wires to be destroyed and counted.
+     - not met in the runs
+     - ``make eco-revision`` log; sign-off ``nets_rerouted`` (118: the
+       66 moved nets and the 52 new ones)
+   * - E5
+     - The moved pins lose the bit order, land on the boundary banks' pins
+       or on a supply shape, or sit under a core-grid M5 strap (five pins
+       at the plain 2.02 um pitch).
+     - Pins in bit order on M5 tracks, each moved by whole tracks until it
+       is 0.2 um clear of a strap that reaches the south edge. The script
+       stops on a pin that overlaps a supply shape.
+     - fixed
+     - ``make eco-pin-check`` (bit order and edge), which fails on the
+       base's pins (``make eco-pin-check-selftest``)
+   * - E6
+     - Repeaters were to take filler-only sites, but decaps cover 99.7% of
+       the corridor's free sites and the longest filler run is 3 sites,
+       against 8 for a BUFx4f.
+     - Decaps are removed under each repeater as well. The gap is filled
+       with fillers, not decaps, whose M1 could meet routed wires.
+     - fixed
+     - ECO change report (85 decap and filler cells removed)
+   * - E7
+     - The router may move clock wires in the corridor, where five clock
+       leaf nets run, and change latency and skew.
+     - The script compares every clock net's wire length and segment count
+       before and after and stops on a difference.
+     - fixed
+     - ECO change report (clock network, 0 differences); routed clock
+       check on the ECO layout
+   * - E8
+     - The base order on the east edge is not the bit order, so any order
+       check against the base fails.
+     - The ECO order is stated in the integration notes, and ``pins`` and
+       ``pin_order`` are left out of the ``frozen`` comparison by intent.
+     - fixed
+     - ``make eco-pin-check``
+   * - E9
+     - The hand-over needs an ECO sign-off configuration, change, timing
+       and IR reports, and views with the moved pins.
+     - ``signoff/wfu_eco.toml``, the change report in ``runs/``, and
+       ``make views`` for both revisions.
+     - fixed
+     - release run of both levels
+   * - E10
+     - Repeaters are chosen on estimates, and a bit whose estimate is wrong
+       could end slower.
+     - The change report lists every correction port's routed slack before
+       and after at the ECO budget.
+     - fixed
+     - ECO change report, per-port table
+   * - E11
+     - Figures in the plan: offset -37.3 um (is -37.1), BUFx6f input load
+       25% over BUFx4f (is 18%), ``cor_valid``'s port buffer is LVT, and
+       ``cor_ready``'s first cell is a hold buffer.
+     - Corrected in the plan.
+     - fixed
+     - the plan's ECO section
+
+Base closure review
+-------------------
+
+Four findings on the closure of the base revision are listed below. The
+first two are on the checks. Neither asked for a change of
+the RTL. The sign-off rejects a bench that reaches inside the design, so the
+internal rules are assertions bound into the RTL in a second build of the
+same bench, which makes every run of it (see :doc:`verification`, section
+Internal assertions). An assertion covers the stimulus of those runs, not
+every input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 10 14
+
+   * - Finding
+     - Failing case
+     - Fix
+     - Status
+     - Covered by
+   * - Out-of-range pick in the commit block
+     - ``wfu_commit`` reads ``patch_q`` and ``count_q`` at
+       ``picked_entry_q``, which has 32 codes for 28 entries. The equivalence
+       job takes the unknown there as don't-care, and nothing showed that the
+       index stays below 28 where the value is used.
+     - The pick is asserted to name one of the 28 entries at every edge
+       where the table is read, and the argument for it is written down.
+       Every default of the RTL is listed with its verdict, and none assigns
+       an unknown.
+     - closed
+     - ``make bench-assertions``, rule ``pick_in_range``; fault
+       ``commit_pick_out_of_range`` in the sign-off's bench and in ``make
+       bench-assertions-selftest``
+   * - Surviving mutant: boundary SRAM enable stuck at 1
+     - An idle boundary SRAM stays enabled, and every run of the sign-off's
+       bench passes.
+     - The chip enable rule of every SRAM is stated in the datapath
+       description and asserted on all sixteen SRAMs. The mutant changes
+       only the macro pins, which the sign-off's bench may not observe, so
+       its mutant check still counts the mutant.
+     - survives, listed as a weakness
+     - ``make bench-assertions``, rule ``sram_enable``; faults
+       ``boundary_enable_stuck``, ``syndrome_enable_stuck``,
+       ``match_read_enable_lost``
+   * - Surviving mutant: row crossbar order bit stuck at 0
+     - On syndrome bank 3 engine 3 goes ahead of engine 2, and every run of
+       the sign-off's bench passes.
+     - The grant order is stated as a table and asserted against a reference
+       model on both crossbars. The mutant moves only the cycle field, within
+       the 1,200-cycle budget, so the ports cannot tell it from the RTL. On
+       the boundary crossbar the runs reach few contended cycles, and a
+       planted fault in its order went unseen.
+     - survives, listed as a weakness
+     - ``make bench-assertions``, rule ``grant_order``; fault
+       ``row_order_stuck``
+   * - Surviving mutant: matcher pipeline-empty term
+     - ``done`` without the broadcast and distance stages, and every run of
+       the sign-off's bench passes.
+     - The mutant differs only where a rule is broken, ``start`` only while
+       inactive or both stages empty once every entry is matched, and both
+       rules hold in every run. ``done`` therefore rises at the same edge,
+       and the ports cannot see the mutant. Planted in every engine, it
+       passes all runs of the assertion run too, so no run catches it.
+     - survives, listed as a weakness
+     - ``make bench-assertions``, rules ``matcher_start`` and
+       ``matcher_empty``; fault ``matcher_sweep_early``
+   * - Picture hides the floorplan
+     - At README size the routed picture shows no macro name, channel, cell
+       placement or pin edge.
+     - A floorplan picture drawn from the routed DEF, with the macros named
+       by a rule on their instance names, the logic cells without routing,
+       the port groups on their edges and the ECO corridor found among the
+       placement blockages.
+     - closed
+     - ``make floorplan-picture`` (``doc/floorplan.png``), also run on the
+       ECO revision's DEF
+   * - Floorplan targets missing from the targets table
+     - The starting utilization, the aspect ratio, the port budgets by
+       interface and the signal and power layers had no row.
+     - Rows added, each with the run and commit that measured it.
+     - closed
+     - README targets table; floorplan check (utilization, outline, routing
+       layers); sign-off ``sdc`` and ``routing`` checks

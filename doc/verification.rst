@@ -7,6 +7,8 @@ stream is compared with the model, the registers are read back over AHB-Lite,
 and assertions watch the handshakes and the reset behaviour of the ports. The
 bench runs in Verilator 5 (``--binary --timing``) and in the simulator, uses no
 DPI and writes no files, and reads its directed patterns from ``tests/cases``.
+Rules on internal signals, which the ports cannot show, are asserted in a
+second build of the same bench, with checkers bound into the RTL.
 
 Structure
 ---------
@@ -42,6 +44,10 @@ File                                Contents
                                     follow the RTL files and the macro models
 ``tests/cases/``                    directed defect patterns, written by
                                     ``make_cases.py``
+``tests/assertions/*.sv``           checkers bound into RTL modules for the
+                                    assertion run
+``tests/faults/``                   planted faults for the sign-off's fault
+                                    check and the assertion self-test
 ==================================  ============================================
 
 The core clock takes its period from the plusarg ``+period_ns`` (1.111 ns for
@@ -341,6 +347,191 @@ synchronously from the second one, and ``ing_ready`` and ``cor_valid`` are
 ANDed with its inverse. No core register has an asynchronous reset. The
 sign-off ``crossings`` check holds ``core_rst_n`` to the synchronizer scheme.
 
+Internal assertions
+-------------------
+
+The sign-off command rejects a bench that reaches inside the design, and a
+bind into an RTL module counts as reaching inside, so the sign-off's bench
+watches the ports alone. The rules below are checked by ``make
+bench-assertions`` instead. It compiles the files of ``tb/wfu_tb.f`` with the
+RTL of ``design.json``, the macro and clock gate models of ``sim/`` and the
+checkers of ``tests/assertions``, which are bound into the RTL modules, and
+makes every run of the table in section Runs with the same plusargs and
+``+period_ns`` last. It runs in the four-state simulator on 4 threads and
+writes a log of each run into ``build/simchecks/assertions``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Rule
+     - Module
+     - Assertion
+   * - ``pick_in_range``
+     - ``wfu_commit``
+     - At every edge with ``picked_q`` high, where ``patch_q`` and
+       ``count_q`` are read at ``picked_entry_q``, the index is below the
+       entry count (28), in reset too.
+   * - ``sram_enable``
+     - ``wfu_boundary_bank``, ``wfu_syndrome_bank``, ``wfu_match_bank``
+     - The chip enable at edge 2 is high exactly when the wrapper registered
+       an access at edge 1 outside reset: ``request_valid``, or for a
+       matching bank an engine write or a commit read.
+   * - ``grant_order``
+     - ``wfu_xbar``, ``wfu_boundary_xbar``
+     - Outside reset, every grant of every bank equals that of a reference
+       model of the order table in the Datapath description, section Row
+       crossbar and syndrome banks. No engine is granted a syndrome bank in a
+       cycle with an ingest write to it.
+   * - ``matcher_start``
+     - ``wfu_matcher``
+     - ``start`` comes only while the matcher is inactive.
+   * - ``matcher_empty``
+     - ``wfu_matcher``
+     - While the matcher is active with every entry matched and the nearest
+       stage empty, the broadcast and distance stages are empty too.
+
+Each rule is a concurrent assertion on the clock of its module (the gated
+engine clock for the matcher), so it judges the values sampled just before
+each edge. The checking starts at the first edge after the first reset edge. A
+failure prints a line that starts with ``ASSERTION FAIL`` and the rule, with
+the values and the instance, and fails the run. Each checker prints its first
+eight failures. At the end of a run every checker prints its count of cycles
+and of hits, the cycles in which the condition of its rule held: a table read
+after a pick, an enabled SRAM, a bank requested by two engines or more, a
+matcher start and a matcher with every entry matched and the nearest stage
+empty.
+
+A run passes when the simulator exits with 0 and the log holds ``BENCH
+PASS``, no ``BENCH FAIL``, no ``ASSERTION FAIL`` and the closing count of
+every rule. The target fails if a run fails or if the condition of a rule
+held in no run. On the RTL as it stands all 12 runs pass, in about 10 s,
+with the counts below.
+
+===================  ========  =========  =======  ==============================
+Rule                 Checkers  Cycles     Hits     Hits are
+===================  ========  =========  =======  ==============================
+``pick_in_range``    12        329,162    2,051    reads of the table
+``sram_enable``      192       5,266,592  172,136  enabled SRAM cycles
+``grant_order``      24        657,158    12,754   contended bank cycles, 398 of
+                                                   them on boundary banks
+``matcher_start``    48        404,843    2,054    starts
+``matcher_empty``    48        404,843    2,054    cycles with every entry
+                                                   matched and the nearest stage
+                                                   empty
+===================  ========  =========  =======  ==============================
+
+An assertion in simulation covers the stimulus of these runs, not every
+input sequence. The boundary banks are contended in 398 cycles only, all in
+``overflow``, ``streams`` and ``cor_random``. A fault that put engine 0 ahead
+of engine 2 on boundary bank 1 passed all 12 runs, so the order of the
+boundary crossbar is checked only in the cases that the runs reach.
+
+``make bench-assertions-selftest`` plants each fault of ``tests/faults`` below
+in a copy of the RTL, makes the same run on it and requires a failure of the
+rule given, reported from an instance of the module given. All six fail as
+required, in about a minute. The first failure line of each is given, from the
+first failing run in the order of section Runs. ``commit_pick_out_of_range``
+is also the sign-off's fault for the bench, and the bench fails on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 12 40
+
+   * - Fault
+     - Planted fault
+     - Runs that fail
+     - First failure
+   * - ``commit_pick_out_of_range``
+     - The commit block picks entries 28 to 31 in place of engine 3's slots
+       3 to 6.
+     - 6 of 12, from ``worst``
+     - ``pick_in_range: patch_q and count_q read at entry 28, past the 28
+       entries, in wfu_tb.dut.u_commit.commit_assertions``
+   * - ``boundary_enable_stuck``
+     - The chip enable of every boundary SRAM stays high after reset.
+     - 12 of 12
+     - ``sram_enable: chip enable 1 after an edge with access 0 and reset 0
+       in wfu_tb.dut.g_boundary[0].u_bank.sram_assertions``
+   * - ``syndrome_enable_stuck``
+     - The same for the syndrome SRAMs.
+     - 12 of 12
+     - the same in ``g_syndrome[0]``
+   * - ``match_read_enable_lost``
+     - A matching SRAM is not enabled for a commit read.
+     - 12 of 12
+     - ``sram_enable: chip enable 0 after an edge with access 1 and reset 0
+       in wfu_tb.dut.g_match[0].u_bank.sram_assertions``
+   * - ``row_order_stuck``
+     - On syndrome bank 3 the order bit of engines 2 and 3 is held at 0.
+     - 8 of 12, from ``worst``
+     - ``grant_order: bank 3 granted engines 1000, the order gives 0100
+       (requests 1100, ingest write 0) in
+       wfu_tb.dut.u_xbar.grant_assertions.g_bank[3]``
+   * - ``matcher_sweep_early``
+     - The next sweep starts while the broadcast and distance stages still
+       hold entries of the last one.
+     - 12 of 12
+     - ``matcher_empty: every entry matched and the nearest stage empty, but
+       broadcast 0 distance 1 in
+       wfu_tb.dut.g_engine[0].u_engine.u_matcher.matcher_assertions``
+
+Unknown values
+--------------
+
+No statement of the RTL assigns an unknown value, and no case default or
+other branch drives one. The only unknowns that synthesis reports in the
+reference for equivalence are the two reads of the commit table below. The
+equivalence job takes an unknown of the reference as don't-care, which is
+sound only where the value is never used. Each place where an unknown or a
+default value can arise is listed with its verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Place
+     - Value there
+     - Verdict
+   * - ``wfu_commit``: ``patch_q`` and ``count_q`` read at
+       ``picked_entry_q``, 5 bits for 28 entries
+     - unknown for codes 28 to 31
+     - Not reached. ``pick_entry`` is 0 or the index of an eligible entry,
+       ``picked_entry_q`` loads only with a pick, and the read values are
+       taken only at an edge with ``picked_q`` high, which follows a pick.
+       The assertion ``pick_in_range`` holds at all 2,051 such edges of the
+       assertion run. It covers the stimulus of those runs, not every input,
+       so the argument above carries the other cases. Before the first reset
+       both registers may hold any code, but what is loaded then is never
+       used, because ``sending_q`` is reset.
+   * - ``wfu_commit``: writes to ``state_q`` at ``picked_entry_q`` and
+       ``send_entry_q``, and to ``state_q`` and ``count_q`` at
+       ``7e + active_slot_q[e]``
+     - none; a write past the end writes nothing
+     - In range. ``send_entry_q`` is a copy of ``picked_entry_q``, and
+       ``active_slot_q`` holds a slot that the scheduler picked among slots
+       0 to 6.
+   * - ``wfu_regs``: defaults of ``core_target`` and ``fabric_data``
+     - 0
+     - Reached by unmapped words and by the fabric registers. The value
+       matters and is the one the register map requires: an unmapped word
+       reads 0, and only the listed words start a core access. Checked by
+       ``ahb``.
+   * - ``wfu_core_regs``: default of ``access_response``
+     - 0
+     - Reached by ``COMMAND`` and unmapped core words, which read 0 as the
+       register map requires. Checked by ``ahb``.
+   * - ``wfu_sched``: default of the dispatch state
+     - ``SETTLE``
+     - Not a spare code. The state has four codes, and the default is the
+       fourth state.
+   * - ``wfu_sched``: default of the window kind, which builds a closing
+       window
+     - closing fields
+     - Reached by closing windows. Code 3 is never built, because
+       ``kind_d`` takes only the source, sink and closing codes and
+       ``sel_kind_q`` is loaded from it in ``PICK`` before every build.
+
 Mutants
 -------
 
@@ -351,39 +542,64 @@ Figure                          Value
 ==============================  ======================================
 ``bench_window_cycles``         285
 ``bench_stall_cycles``          0
-Mutants over all modules        29 of 30 caught (bar 26)
-Mutants in control logic        18 of 20 caught (bar 14)
+Mutants over all modules        29 of 30 caught (bar 26), 1 more set
+                                aside and redrawn
+Mutants in control logic        18 of 20 caught (bar 14), 2 more
+                                replaced as equivalent and 1 set
+                                aside
 Line and branch coverage        100% and 100%
-Run time of all runs            5.7 s in Verilator
+Run time of all runs            3.4 s in Verilator
 ==============================  ======================================
 
-Three mutants survive, and they are taken as equivalent. Each was planted in
-a copy of the RTL. Every run passes on it, and in ``worst``, ``streams`` and
-``random +seed=1`` every window's records are those of the RTL, apart from
-the cycle field.
+The mutants are drawn as before and the same three survive. The sign-off
+simulates each mutant in a flattened model of the unit, where only the ports
+and the macro pins are left, and the bench may look at neither the macro pins
+nor anything inside the design. None of the three changes an output in a way
+that the specification fixes, so no check of the sign-off's bench can catch
+them, and its mutant check still counts them as survivors. Each stays listed
+as a weakness under Not covered. The assertion run fails on the boundary
+bank and row crossbar mutants when they are planted as faults (section
+Internal assertions). The matcher mutant, planted in every engine, passes all
+12 runs of the assertion run with the same counts as the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 30 48 22
 
    * - Mutant
-     - Reason
+     - Effect
+     - Run that catches it
    * - ``wfu_matcher``, engine 2: ``pipeline_empty`` without the broadcast
        and distance stages
-     - A sweep selects entries in one unbroken run, and a new sweep starts
-       only when the broadcast and distance stages are empty. So whenever
+     - None. A sweep selects entries in one unbroken run, and the next sweep
+       starts only when the broadcast and distance stages are empty. Whenever
        every entry is matched and the nearest stage is empty, the two other
-       stages are empty too, and ``done`` rises in the same cycle.
+       stages are therefore empty too, and ``done`` rises in the same cycle.
+       This rests on the engine's rule that the matcher is started only while
+       it is inactive, which the engine keeps because ``match_start`` comes
+       once per window and a new window is taken only after ``window_done``.
+     - None. ``matcher_start`` and ``matcher_empty`` hold in every run, so
+       the runs never reach a state where the mutant differs.
+       ``matcher_sweep_early``, which breaks the rule, is caught.
    * - ``wfu_boundary_bank``, bank 2: ``enable_q`` stuck at 1
-     - The SRAM stays enabled while idle. It repeats the last write with the
-       same address and data, or the last read, whose data is taken by the
-       crossbar only three edges after a grant. Only power changes.
+     - Only the macro pins change while the bank is idle. The SRAM repeats
+       its last access, which either writes the same word to the same address
+       or reloads the read data register with the same word. The crossbar
+       takes read data only three edges after a grant, so no output changes
+       and only power is lost.
+     - ``make bench-assertions``, rule ``sram_enable``;
+       ``boundary_enable_stuck``, planted in every bank, fails all 12 runs
+       in bank 2 too
    * - ``wfu_xbar``, bank 3: order bit of engines 2 and 3 stuck at 0
-     - Engine 3 goes ahead of engine 2 on that bank. The order stays
-       transitive, because engines 2 and 3 are neighbours in every round
-       robin order where 2 comes first, so no request waits forever. The
-       largest cycle field of ``worst`` rises from 562 to 568, within the
-       1,200-cycle budget.
+     - Only timing changes. On syndrome bank 3, engine 3 goes ahead of
+       engine 2 unless the last grant went to engine 2, so engine 2 can wait
+       for more than three grants to others. No request waits forever,
+       because engines 2 and 3 are neighbours in every order where 2 comes
+       first. In ``worst``, 143 of 392 windows change their cycle field by
+       -14 to +12 cycles, and the largest rises from 562 to 568, within the
+       1,200-cycle budget that the bench checks.
+     - ``make bench-assertions``, rule ``grant_order``;
+       ``row_order_stuck`` fails 8 of 12 runs
 
 The other survivors of the previous run are now caught.
 
@@ -428,8 +644,23 @@ Not covered
 * Counter saturation, since no run reaches 2^32 events.
 * The outcome of an event and a clear in the same cycle, which the bench does
   not aim at.
-* Bank arbitration and round robin between engines, which show only through
-  the cycle bound.
+* Bank arbitration and round robin between engines, which the bench sees
+  only through the cycle bound. The surviving mutant of the row crossbar
+  remains a weakness of the sign-off's bench, because it moves only the
+  cycle field, within its budget. The assertion run checks the grant order
+  of both crossbars and catches that mutant, but only for its stimulus: the
+  boundary banks are contended in 398 cycles, and a fault in the order of
+  boundary bank 1 passed every run.
+* SRAM chip enables and every other internal signal, which the bench may not
+  observe. The surviving mutant of the boundary bank's enable remains a
+  weakness of the sign-off's bench, because it changes only the macro pins.
+  The assertion run checks the enable rule of all sixteen SRAMs and catches
+  that mutant.
+* The matcher survivor, which changes no output in any run, so no test can
+  catch it. The assertion run shows that the state where it would differ is
+  not reached in the runs, not that no input reaches it.
+* Internal rules in general, which the assertion run checks for the stimulus
+  of the twelve runs only.
 * The number of cycles between a beat and ``ing_ready`` falling, beyond the
   rated-load rule and the held-beat counts above.
 * Unknown values in Verilator, which simulates two states. The four-state

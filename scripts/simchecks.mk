@@ -7,9 +7,10 @@ SIMCHECKS_DIR := build/simchecks
 VERILATOR     ?= verilator
 SIM_MODELS    := sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeram7_256x32.v sim/ICGx2_ASAP7_75t_R.v
 
-.PHONY: simchecks scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest
+.PHONY: simchecks scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest bench-assertions \
+  bench-assertions-selftest
 
-simchecks: scan-shift reset-xcheck
+simchecks: scan-shift reset-xcheck bench-assertions
 
 # scan shift through every chain of the latest stitched netlist
 SCAN_NETLIST      ?= $(WFU_PLACED_NETLIST)
@@ -114,3 +115,90 @@ reset-xcheck-selftest:
 	@test "$$(cat $(XCHECK_FAULT_DIR)/run/sim.status)" != 0 && grep -q "cor_valid is x" $(XCHECK_FAULT_DIR)/run/sim.log \
 	  && echo "XCHECK SELFTEST PASS: the missing reset was found" \
 	  || (echo "XCHECK SELFTEST FAIL: cor_valid was not reported unknown"; exit 1)
+
+# the assertions of tests/assertions, bound into the RTL, over every run of the sign-off's bench
+ASSERT_DIR       := $(SIMCHECKS_DIR)/assertions
+ASSERT_RTL        = $(WFU_RTL_FILES)
+ASSERT_FILES     := $(sort $(wildcard tests/assertions/*.sv))
+ASSERT_RULES     := pick_in_range sram_enable grant_order matcher_start matcher_empty
+ASSERT_TIMEOUT_S ?= 120
+BENCH_LIST       := tb/wfu_tb.f
+BENCH_FILES       = $(shell cat $(BENCH_LIST))
+BENCH_TOP         = $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_TIMESCALE   = $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
+
+# one line for each run of design.json: a name, then its plusargs with the first clock's period last
+BENCH_RUNS = $(PYTHON_EXE) -c 'import json, re; design = json.load(open("design.json")); \
+  period = design["clocks"][0]["period_ns"]; \
+  [print(re.sub(r"\W+", "_", args.replace("+", " ").strip()), args, f"+period_ns={period}") \
+   for args in design["bench"]["plusargs"]]'
+
+# A run passes with exit status 0, BENCH PASS, no BENCH FAIL and no failed assertion, and with
+# the closing count of every rule, which shows that the checkers were bound and the run ended.
+# A rule whose condition never held in any run fails the target.
+bench-assertions:
+	@test -n "$(strip $(ASSERT_RTL))" || (echo "FAIL bench-assertions: design.json lists no RTL files"; exit 1)
+	@test -n "$(ASSERT_FILES)" || (echo "FAIL bench-assertions: no checkers in tests/assertions"; exit 1)
+	@test -n "$(strip $(BENCH_FILES))" || (echo "FAIL bench-assertions: no bench files in $(BENCH_LIST)"; exit 1)
+	rm -rf $(ASSERT_DIR) && mkdir -p $(ASSERT_DIR)
+	$(BENCH_RUNS) > $(ASSERT_DIR)/runs.txt
+	@test -s $(ASSERT_DIR)/runs.txt || (echo "FAIL bench-assertions: design.json lists no bench runs"; exit 1)
+	@failed=0; runs=0; begin=$$(date +%s%N); \
+	while read -r -u 3 name plusargs; do \
+	  log=$(ASSERT_DIR)/$$name.log; runs=$$((runs + 1)); start=$$(date +%s%N); \
+	  timeout $(ASSERT_TIMEOUT_S) $(call sim_bench_command,$(BENCH_TOP),$(addprefix -I,$(WFU_RTL_INCLUDES)) \
+	    $(ASSERT_RTL) $(SIM_MODELS) $(BENCH_FILES) $(ASSERT_FILES) $$plusargs,$(BENCH_TIMESCALE)) > $$log 2>&1; \
+	  status=$$?; seconds=$$(awk "BEGIN {printf \"%.1f\", ($$(date +%s%N) - $$start) / 1e9}"); \
+	  reason=; \
+	  for rule in $(ASSERT_RULES); do \
+	    grep -q "^ASSERTION $$rule cycles" $$log || reason="no closing count of $$rule"; \
+	  done; \
+	  grep -q "^BENCH PASS" $$log || reason="no BENCH PASS"; \
+	  test $$status = 0 || reason="exit status $$status"; \
+	  line=$$(grep -m1 -o "BENCH FAIL.*" $$log) && reason="$$line"; \
+	  line=$$(grep -m1 -o "ASSERTION FAIL.*" $$log) && reason="$$line"; \
+	  if [ -n "$$reason" ]; then \
+	    failed=$$((failed + 1)); echo "FAIL $$name ($$seconds s): $$reason"; \
+	  else echo "ok   $$name ($$seconds s)"; fi; \
+	done 3< $(ASSERT_DIR)/runs.txt; \
+	seconds=$$(awk "BEGIN {printf \"%.1f\", ($$(date +%s%N) - $$begin) / 1e9}"); \
+	awk '/^ASSERTION [a-z_]+ cycles/ { rule = $$2; count[rule]++; cycles[rule] += $$4; hits[rule] += $$6 } \
+	  END { for (rule in count) printf "%-14s %4d checkers %10d cycles %8d hits\n", rule, count[rule], cycles[rule], hits[rule] }' \
+	  $(ASSERT_DIR)/*.log | LC_ALL=C sort | tee $(ASSERT_DIR)/counts.txt; \
+	for rule in $(ASSERT_RULES); do \
+	  awk -v rule=$$rule '$$1 == rule && $$6 > 0 { found = 1 } END { exit !found }' $(ASSERT_DIR)/counts.txt \
+	    || { echo "FAIL bench-assertions: the condition of $$rule never held"; failed=$$((failed + 1)); }; \
+	done; \
+	if [ $$failed = 0 ]; then echo "PASS bench-assertions: $$runs runs in $$seconds s, no assertion failed"; \
+	else echo "FAIL bench-assertions: $$failed failures over $$runs runs, see $(ASSERT_DIR)"; exit 1; fi
+
+# Each fault of tests/faults, planted in a copy of the RTL, must fail the run with the rule given,
+# reported from the scope given.
+ASSERT_FAULT_DIR := $(SIMCHECKS_DIR)/assertions_faults
+ASSERT_FAULTS    := commit_pick_out_of_range:pick_in_range:dut.u_commit. \
+  boundary_enable_stuck:sram_enable:dut.g_boundary[ syndrome_enable_stuck:sram_enable:dut.g_syndrome[ \
+  match_read_enable_lost:sram_enable:dut.g_match[ row_order_stuck:grant_order:dut.u_xbar. \
+  matcher_sweep_early:matcher_empty:.u_matcher.
+
+bench-assertions-selftest:
+	@rm -rf $(ASSERT_FAULT_DIR); failed=0; \
+	for fault in $(ASSERT_FAULTS); do \
+	  IFS=: read -r name rule scope <<< "$$fault"; dir=$(ASSERT_FAULT_DIR)/$$name; mkdir -p $$dir; \
+	  cp --parents $(WFU_RTL_FILES) $$dir/; \
+	  if ! patch -s -p1 -d $$dir < tests/faults/$$name.patch > $$dir/patch.log 2>&1; then \
+	    echo "FAIL $$name: the patch does not apply, see $$dir/patch.log"; failed=$$((failed + 1)); continue; fi; \
+	  if $(MAKE) --no-print-directory bench-assertions ASSERT_DIR=$$dir/run \
+	      ASSERT_RTL="$(addprefix $$dir/,$(WFU_RTL_FILES))" > $$dir/run.log 2>&1; then \
+	    echo "FAIL $$name passed"; failed=$$((failed + 1)); continue; fi; \
+	  first=; line=; runs=0; \
+	  for run in $$(cut -d' ' -f1 $$dir/run/runs.txt); do \
+	    found=$$(grep -o "ASSERTION FAIL $$rule:.*" $$dir/run/$$run.log | grep -F -m1 "$$scope") || continue; \
+	    runs=$$((runs + 1)); test -n "$$line" || { first=$$run; line=$$found; }; \
+	  done; \
+	  if [ -z "$$line" ]; then \
+	    echo "FAIL $$name failed without ASSERTION FAIL $$rule in $$scope, see $$dir/run.log"; \
+	    failed=$$((failed + 1)); continue; fi; \
+	  echo "ok   $$name: $$runs of $$(wc -l < $$dir/run/runs.txt) runs, first $$first: $$line"; \
+	done; \
+	if [ $$failed = 0 ]; then echo "PASS bench-assertions self-test"; \
+	else echo "FAIL bench-assertions self-test: $$failed faults not found"; exit 1; fi

@@ -126,3 +126,8 @@ reason = "access held stable while the request level is up"
 scheme = "qualified"
 from = ["u_control.u_handshake.response*"]
 reason = "read data held stable while the acknowledge level is up"
+
+# planted fault for the bench
+[[fault]]
+patch = "tests/faults/commit_pick_out_of_range.patch"
+fails = "bench"
