@@ -10,17 +10,33 @@ its AHB-Lite slave hangs on the controller's fabric bus.
 Pins and edges
 --------------
 
-==================  ===============================  ==================================
-Interface           Base revision                    ECO revision
-==================  ===============================  ==================================
-ingest              west edge, middle                unchanged
-correction stream   east edge                        east half of the south edge
-AHB-Lite, ``irq``   north edge, east part            unchanged
-clocks, resets      north edge, ``core_clk`` in      unchanged
-                    the middle
-scan                north edge                       unchanged
-supplies            M9 block pins (VDD, VSS)         unchanged
-==================  ===============================  ==================================
+Two revisions are delivered with the same cell, ``wfu``. They differ only in
+the correction stream's pins, the repeaters on its outputs and the
+correction output budget. Coordinates are pin centres in um, with the die
+from (0, 0) to (271.02, 171.02).
+
+==================  ===========================  ===========================
+Interface           Base revision                ECO revision
+==================  ===========================  ===========================
+ingest (143)        west edge, M4, y 6.3 to      unchanged
+                    72.7
+correction (66)     east edge, M4, y 66.3 to     south edge, M5, x 135.5 to
+                    72.6                         266.8
+AHB-Lite, ``irq``,  north edge, M5, x 145.5 to   unchanged
+fabric clock and    264.8
+reset (89)
+scan, core reset    north edge, M5, x 11.4 to    unchanged
+(36)                125.5
+``core_clk``        north edge, M5, x 135.5      unchanged
+supplies            M9 block pins (VDD, VSS)     unchanged
+==================  ===========================  ===========================
+
+In the ECO revision the correction pins run in bit order from west to east:
+``cor_data[0]`` at x = 135.5 um to ``cor_data[63]`` at 263.0 um, then
+``cor_valid`` and ``cor_ready``, about 2.02 um apart. A few pins stand up to
+0.3 um off that pitch to keep clear of the grid's M5 straps. In the base
+revision the order along the east edge is the pin placer's and is not the
+bit order. The exact pin shapes are in each revision's abstract.
 
 Signals use M1 to M7 inside the block. M8 and M9 carry only the block's grid,
 so a parent can route over the block on M8 and M9 only where it keeps clear
@@ -30,21 +46,48 @@ Timing at the boundary
 ----------------------
 
 The block's port delays count from the mean arrival of its own clock tree at
-the port registers. A parent that shares ``core_clk`` balances its own tree
-to the block's insertion delay (at most 350 ps, target 300 ps) and reads the
-block's Liberty view for the remaining budget.
+the port registers. A parent that shares ``core_clk`` balances the
+aggregator's and the Pauli-frame unit's trees to the block's insertion
+delay, which the ECO leaves untouched.
 
-================  ==========================================================
-Interface         What the neighbour must meet
-================  ==========================================================
-ingest            inputs valid 611 ps after the clock edge at the latest
-                  (the ECO budget, met by both revisions); ``ing_ready``
-                  arrives 444 ps before the next edge
-correction        ``cor_valid`` and ``cor_data`` arrive 444 ps (base) or
-                  555 ps (ECO) before the edge; ``cor_ready`` must arrive
-                  500 ps before the edge
-AHB-Lite          1,000 ps each way in the 2.0 ns fabric period
-================  ==========================================================
+==============================  ===========================  ===================
+Core clock at the registers     Slow corner                  Fast corner
+==============================  ===========================  ===================
+mean insertion                  228 ps                       138 ps
+range, registers and SRAM       227 to 256 ps                130 to 157 ps
+clock pins
+skew                            31 ps (29 ps with SRAMs)     27 ps
+==============================  ===========================  ===================
+
+The mean and the register skew are the sign-off's figures of run r06; the
+range is the routed clock check's on the same layout, and the fast-corner
+mean is the sign-off's port-skew reference. The specification allows 350 ps
+of insertion and 80 ps of skew.
+
+==================  ===============================  ==================================
+Interface           Base revision                    ECO revision
+==================  ===============================  ==================================
+ingest inputs       valid 611 ps after the edge at   unchanged
+                    the latest (55%; the
+                    specification's base budget is
+                    500 ps, 45%)
+``ing_ready``       arrives 444 ps (40%) before the  unchanged
+                    next edge
+``cor_valid``,      arrive 444 ps (40%) before the   arrive 555 ps (50%) before the
+``cor_data``        next edge                        next edge
+``cor_ready``       valid 500 ps (45%) after the     unchanged
+                    edge at the latest
+AHB-Lite, ``irq``   1,000 ps (50%) each way in the   unchanged
+                    2.0 ns fabric period
+==================  ===============================  ==================================
+
+Every input is also held for hold checks at a minimum input delay of 0 ps,
+that is, an input may change at the mean clock arrival but not before. The
+thinnest margin against that is at the scan inputs: ``scan_in[16]`` into the
+first flop of chain 16 has 7.6 ps of hold slack at the fast corner (run
+r06), so the parent's path from its scan source to ``scan_in[16]`` must be
+at least -7.6 ps, in practice any path with a flop and a wire. The other
+scan inputs have more. The functional inputs have at least 25 ps.
 
 Resets
 ------
@@ -75,14 +118,17 @@ Power
 
 The block is fed through its M9 block pins. The grid is sized for about
 80 mW at the typical corner, of which the 16 SRAMs draw about 60 mW with the
-specification's macro powers added. A parent's own drop adds to the block's,
-so the 3% drop limit is shared between the levels.
+specification's macro powers added. The block's own static drop is 1.02% of
+the supply on VDD and 0.92% on VSS (run r06, 7.1 mV worst at a boundary
+bank), fed at its M9 pins. A parent's drop to those pins adds to it, so the
+parent keeps its share within the remaining 1.98% of the 3% limit.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of the routed block from the
-repository into ``build/wfu/views/``. They are never committed.
+``make views`` builds the hand-off views of both routed revisions from the
+repository, into ``build/wfu/views/`` (base) and ``build/wfu_eco/views/``
+(ECO). They are not committed.
 
 =====================  ======================================================
 View                   Contents
@@ -92,7 +138,8 @@ View                   Contents
                        that the block occupies
 ``wfu.v``              routed netlist
 ``wfu.spef``           parasitics extracted from the routed layout
-``wfu.sdc``            the functional constraints without the driving cell
+``wfu_func.sdc``,      the constraints of each mode without the driving cell
+``wfu_shift.sdc``
 ``wfu_slow.lib``,      timing views at the slow (SS), typical (TT) and fast
 ``wfu_typical.lib``,   (FF) corners, with the SRAMs' typical-only views in
 ``wfu_fast.lib``       each, so arcs through an SRAM are estimates
@@ -105,5 +152,4 @@ the views are written from leave out ``set_driving_cell``, which a timing
 model would otherwise count into every input arc. The views leave out path
 exceptions given with ``-to`` (the maximum delays and hold false paths
 between the two clocks and from ``fab_rst_n``), so they can be tighter than
-the block is. On the layout of run r06, ``cor_valid`` leaves 389, 279 and 217 ps after
-``core_clk`` at the slow, typical and fast corners.
+the block is. The timing views are of the functional mode only.

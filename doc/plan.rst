@@ -42,6 +42,11 @@ flags the window.
 accepted 3 to 5, with ``2 * NUM_ENGINES`` patches served. Only 4 keeps the 16
 macros.
 
+The planned size is 50,000 cells. Synthesis at ``NUM_ENGINES`` = 4 gives
+51,849 cells (run r06). The specification's limits set ``cells`` to 100,000,
+a ceiling twice the plan. The sign-off's size check reads that setting as
+the planned figure and allows synthesis up to 1.5 times it.
+
 Memories
 --------
 
@@ -109,8 +114,8 @@ After the ECO, ``cor_valid`` and ``cor_data`` get 555 ps (50%), which leaves
 south edge, and ``cor_ready`` runs about 200 um from the south pins to the
 output registers' enables (about 300 ps against 578).
 
-Registers on port paths must be clocked within 30 ps of the mean arrival at
-every corner (the sign-off's rule for ASAP7, tighter than 5% of the period).
+Registers on port paths must be clocked within 5% of the period (55.6 ps)
+of the mean arrival at every corner, the sign-off's rule for ASAP7.
 
 Floorplan
 ---------
@@ -328,18 +333,22 @@ so none is added.
 Timing
 ~~~~~~
 
-Slacks at the slow corner on the routed base database (run r06's
-parasitics), with the ECO constraints applied and the pins still on the
-east edge, and the estimate after the move:
+Slacks at the slow corner on the routed base database with the ECO
+constraints and the pins still on the east edge, and on the ECO revision,
+both from the ECO step's own extraction (``make eco-revision``, on the
+layout of commit edb9c4f):
 
 =====================  ================  ==============  ==================
-Path                   Budget            Base pins       After, estimated
+Path                   Budget            Base pins       ECO revision
 =====================  ================  ==============  ==================
-``cor_data``           555 ps (50%)      +259 to +306    above +150 ps
-``cor_valid``          555 ps (50%)      +116 ps         about +70 ps
-``cor_ready``          500 ps (45%)      +144 ps         about +105 ps
-ingest inputs          611 ps (55%)      as signed off   unchanged
+``cor_data``           555 ps (50%)      +251 to +317    +209 to +296
+``cor_valid``          555 ps (50%)      +115 ps         +97 ps
+``cor_ready``          500 ps (45%)      +141 ps         +117 ps
+ingest inputs          611 ps (55%)      +91 ps          +91 ps
 =====================  ================  ==============  ==================
+
+Before the run the estimate was above +150 ps for ``cor_data``, about
++70 ps for ``cor_valid`` and about +105 ps for ``cor_ready``.
 
 ``cor_valid`` is the tightest, because the valid bit is gated by the core
 reset state after its register. Its pin sits at the east end, nearest its

@@ -197,7 +197,7 @@ vt-check: $(CHECK_DEF)
 # the driving cell, which a timing model would otherwise count into every input arc.
 # $(1) database, $(2) GDS, $(3) and $(4) the func and shift constraints, $(5) the views' folder
 define views_recipe
-	mkdir -p $(5)
+	rm -rf $(5) && mkdir -p $(5)
 	grep -v '^set_driving_cell' $(3) > $(5)/wfu_func.sdc
 	grep -v '^set_driving_cell' $(4) > $(5)/wfu_shift.sdc
 	cp $(2) $(5)/wfu.gds

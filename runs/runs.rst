@@ -14,9 +14,13 @@ r03    0d8756f  GDS, sign-off   +66.2     0      +10.3      0         0      8,9
 r04    d3c5117  global route    +43.3     0      +10.0      8         n/a    n/a
 r05    52f6c65  GDS, sign-off   +104.9    0      +7.4       0         0      8,912 um²
 r06    edb9c4f  GDS, sign-off   +58.5     0      +7.6       0         0      8,855 um²
+r07    6049546  GDS, sign-off   +58.5     0      +7.6       0         0      8,855 um²
+r08    62660b1  ECO, sign-off   +58.5     0      +7.6       0         0      8,862 um²
 =====  =======  ==============  ========  =====  =========  ========  =====  ==========
 
 [1] Before the clock tree, with ideal clocks. [2] An earlier netlist of the datapath, with the
 flow's clock-tree and routing stages as then drafted.
 
-Records: :doc:`r03`, :doc:`r05` (with r04), :doc:`r06`.
+Run r08 is the ECO revision (``wfu_eco``) on the routed base of r07.
+
+Records: :doc:`r03`, :doc:`r05` (with r04), :doc:`r06`, :doc:`r07`, :doc:`r08`.

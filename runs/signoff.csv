@@ -14,3 +14,19 @@ wfu,setup_slack_ns,0.058455
 wfu,synth_cells,51849
 wfu,timed_endpoints,56335
 wfu,wire_length_um,450736
+wfu_eco,bench_stall_cycles,0
+wfu_eco,bench_window_cycles,285
+wfu_eco,cell_area_um2,8861.53
+wfu_eco,core_area_um2,44421.6
+wfu_eco,die_area_um2,46349.8
+wfu_eco,eco_cells_changed,52
+wfu_eco,excepted_endpoints,984
+wfu_eco,exceptions,15
+wfu_eco,hold_slack_ns,0.007581
+wfu_eco,max_delays_ns,28.222
+wfu_eco,period_ns,1.111
+wfu_eco,power_mw,73.4916
+wfu_eco,setup_slack_ns,0.058455
+wfu_eco,synth_cells,51849
+wfu_eco,timed_endpoints,56335
+wfu_eco,wire_length_um,459156

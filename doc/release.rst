@@ -1,0 +1,55 @@
+Release 1.0
+===========
+
+Release 1.0 delivers two revisions of the ``wfu`` block, both rebuilt from
+this repository and both signed off against the same limits of the
+specification.
+
+==============  ====================================  =========================
+Revision        Built by                              Sign-off configuration
+==============  ====================================  =========================
+base            ``make final``, from the frozen RTL   ``signoff/wfu.toml``
+ECO             ``make eco-revision``, a script on    ``signoff/wfu_eco.toml``
+                the base's routed database
+==============  ====================================  =========================
+
+The ECO revision moves the correction stream (``cor_valid``, ``cor_ready``,
+``cor_data[63:0]``) from the east edge to the east half of the south edge, in
+bit order, and meets the ECO budgets: correction outputs 555 ps (50%) and
+ingest inputs 611 ps (55%). It adds 52 repeaters on the correction outputs,
+moves and resizes no cell, and leaves the clock tree, the flops and the SRAMs
+as they were. The ECO section of :doc:`plan` gives the derivation and
+:doc:`integration` the pin maps and budgets of both revisions.
+
+Release run
+-----------
+
+The release run, ``make signoff`` from a clean checkout with an empty
+build folder, is run r09. Its record follows in ``runs/`` and in this
+section.
+
+Listed misses and weaknesses
+----------------------------
+
+No target is missed and the pending list is empty. The following are known
+and left as they are:
+
+* Three mutants survive the sign-off's mutant check: an idle boundary SRAM's
+  enable stuck at 1, a row crossbar order bit stuck at 0, and a matcher
+  pipeline-empty term. The sign-off's bench sees only the ports, and none of
+  the three changes them. The project's assertion run catches the first two
+  when they are planted. No run catches the third, and the argument that no
+  input reaches it rests on two rules that hold in the runs, not on every
+  input (:doc:`verification`).
+* On the boundary crossbar the bench reaches few contended cycles, and a
+  planted fault in its grant order passed every run.
+* The equivalence jobs treat an unknown of the RTL as don't-care. The one
+  read that makes an unknown (the commit table at an index past its 28
+  entries) is asserted in range in every bench run, not for every input.
+* Hold at the fast corner is thin, +7.6 ps on ``scan_in[16]`` into the first
+  flop of chain 16. :doc:`integration` gives the minimum input delay that the
+  block assumes.
+* The hand-off timing views leave out path exceptions given with ``-to`` and
+  are of the functional mode only.
+* The SRAM timing views are typical only, so every figure through an SRAM is
+  an estimate.

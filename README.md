@@ -5,83 +5,101 @@ arrive on a valid/ready ingest port, are cut into overlapping source, sink and c
 matched by four greedy match engines over 16 SRAM banks, and leave as correction records on a
 valid/ready stream in commit order. Control and status sit on an AHB-Lite slave in the fabric
 clock domain. The block is one flat level, `wfu`, in ASAP7, clocked at 1.111 ns (900 MHz) on
-`core_clk` and 2.0 ns on `fab_clk`.
+`core_clk` and 2.0 ns on `fab_clk`. It is delivered in two revisions: the base, and an ECO
+revision that moves the correction stream to the east half of the south edge at tighter port
+budgets.
 
-![Routed layout](doc/layout.png)
+![ECO revision floorplan](doc/floorplan_eco.png)
 
-The picture shows the routed block of run r06 (commit edb9c4f) without the M8 and M9 mesh.
-The 16 SRAM banks stand in a row under the north edge (syndrome banks), in a mirrored stack to the
-north-east (matching banks) and in two pairs on the south edge (boundary banks).
+The picture shows the ECO revision of commit 62660b1 (`make floorplan-picture`): the 16 SRAM
+banks with their names, the placed logic cells without routing, the port groups on their edges,
+and the correction pins below the ECO corridor on the south edge, where the base has them on the
+east edge ([doc/floorplan.png](doc/floorplan.png)).
 
 ## Targets and results
 
-Every figure is from the whole sign-off run r06 on the layout of commit edb9c4f, recorded in
-`runs/signoff.csv` with an excerpt in `runs/r06_signoff.txt`, unless the row says otherwise.
+Base figures are from the whole sign-off run r07 and ECO figures from run r08, both on the
+layouts of commit 62660b1 (the base layout is that of commit edb9c4f, rebuilt unchanged), recorded
+in `runs/signoff.csv` with excerpts in `runs/`. Rows marked with a `make` target are the project's
+own checks on the same layouts; the release run r09 is in [doc/release.rst](doc/release.rst).
 
-| Target | Limit or goal | Measured |
-|---|---|---|
-| Setup slack, slow corner, `func` | ≥ 0 | +58.5 ps |
-| Hold slack, fast corner | ≥ 0 | +7.6 ps |
-| Core clock insertion, registers | ≤ 350 ps (plan 300) | 228 ps mean (slow corner) |
-| Core clock insertion and skew, registers and SRAM clock pins (`make clock-check`, r06) | plan 300 ps, 50 ps | 256.4 ps latest, 29.3 ps (slow corner) |
-| Core clock skew, registers | ≤ 80 ps (plan 50) | 30.7 ps |
-| Clock slew, typical corner | ≤ 60 ps | 26.4 ps |
-| Cells after synthesis (`NUM_ENGINES` = 4) | planned 50,000 | 51,849 |
-| Area after synthesis (cells and macros) | | 22,530 um² (7,395 um² of cells) |
-| Cells after routing (taps, decaps and fillers aside) | | 60,082, 8,855 um² |
-| Utilization of the core, routed (`make utilization-check`, r06) | ≤ 60% | 54.7% |
-| SLVT share (`make vt-check`, r06) | ≤ 25% | 2.5% |
-| Die (frozen outline) | | 271.02 x 171.02 um, 46,350 um² |
-| Longest window (`bench_window_cycles`) | ≤ 1,200 | 285 |
-| Ingest stall cycles | 0 | 0 |
-| Power on the workload, typical corner | | 73.5 mW (64.8 mW in the SRAMs) |
-| IR drop | ≤ 3% | 1.02% |
-| DRC, LVS, routing layers, grid, electrical | clean | pass |
-| Gate simulation, equivalence, RTL check, crossings | pass | pass |
-| Equivalence of the placed netlist with the RTL (`make equivalence`, r06) | pass | pass |
-| Coverage (lines, branches) | ≥ 90% | 100%, 100% |
-| Mutants caught (all, control) | ≥ 85%, ≥ 70% | 96.7%, 90.0% |
-| Scan shift through all 17 chains, routed netlist (r06) | pass | pass |
+| Target | Specification or plan | Base (`wfu`) | ECO (`wfu_eco`) |
+|---|---|---|---|
+| Setup slack, slow corner, `func` | ≥ 0 | +58.5 ps | +58.5 ps |
+| Hold slack, fast corner | ≥ 0 | +7.6 ps | +7.6 ps |
+| Ingest input budget | 500 ps (45%) base, 610 ps (55%) ECO | 611 ps (55%) in the constraints | 611 ps (55%) |
+| Correction output budget | 445 ps (40%) base, 555 ps (50%) ECO | 444 ps (40%) | 555 ps (50%) |
+| `cor_ready` input budget | 500 ps (45%) | 500 ps | 500 ps |
+| AHB-Lite, `irq` budgets | 1,000 ps (50% of 2.0 ns) | 1,000 ps | 1,000 ps |
+| Worst output path at its budget | ≥ 0 | +223.9 ps (`ing_ready`) | +123.0 ps (`cor_valid`) |
+| Core clock insertion, registers | ≤ 350 ps (plan 300) | 228 ps mean | 228 ps mean |
+| Core clock skew, registers | ≤ 80 ps (plan 50) | 30.7 ps | 30.7 ps |
+| Insertion and skew with SRAM clock pins, slow (`make clock-check`) | plan 300 ps, 50 ps | 256.4 ps latest, 29.3 ps | 256.4 ps latest, 29.3 ps |
+| Port register skew, from the mean arrival | ≤ 55.6 ps (5% of the period) | 18.9 ps | 18.9 ps |
+| Clock slew, typical corner | ≤ 60 ps | 26.4 ps | 26.4 ps |
+| Cells after synthesis (`NUM_ENGINES` = 4) | planned 50,000; the limit's setting 100,000 is read as the plan, ×1.5 allowed | 51,849 | 51,849 |
+| Cells after routing (taps, decaps, fillers aside) | | 60,082 (8,855 um²) | 60,134 (8,862 um²) |
+| Starting utilization, cells after the scan swap and macros over the core (`make floorplan-check`) | 53% | 53.2% | 53.2% |
+| Core aspect ratio | 1.6:1 | 266.70 x 166.70 um, 1.60:1 | unchanged |
+| Die area | ≤ 46,350 um² (frozen outline) | 46,350 um² | 46,350 um² |
+| Utilization, routed (`make utilization-check`) | ≤ 60% | 54.7% | 54.7% |
+| SLVT share (`make vt-check`) | ≤ 25% | 2.5% | 2.5% |
+| Signal layers; power layers | M1 to M7; M8 and M9 power only | M2 to M7 routed (M1 in cells); M8, M9 grid only | same |
+| ECO cells added plus resized | ≤ 2,000 | | 52 + 0 |
+| ECO cells moved | ≤ 1% of 60,082 placed (600) | | 0 |
+| ECO clock tree (cells, places, sinks, wires) | untouched | | 0 changes |
+| ECO nets routed again | | | 118 |
+| Longest window (`bench_window_cycles`) | ≤ 1,200 | 285 | 285 |
+| Ingest stall cycles | 0 | 0 | 0 |
+| Power on the workload, typical corner | | 73.5 mW (64.8 mW in the SRAMs) | 73.5 mW |
+| IR drop, VDD and VSS | ≤ 3% | 1.02%, 0.92% | 1.02%, 0.92% |
+| DRC, LVS, routing, grid, electrical | clean | pass | pass |
+| Gate simulation, equivalence, RTL check, crossings | pass | pass | pass |
+| Equivalence with the RTL (`make equivalence`, `make eco-equivalence`) | pass | pass (placed netlist) | pass (routed ECO netlist) |
+| Coverage (lines, branches) | ≥ 90% | 100%, 100% | 100%, 100% |
+| Mutants caught (all, control) | ≥ 85%, ≥ 70% | 96.7%, 90.0% | 96.7%, 90.0% |
+| Assertions over every bench run (`make bench-assertions`) | pass | pass | same RTL |
+| Scan shift through all 17 chains, routed netlist | pass | pass | pass |
 
 ## What is closed and what is open
 
-Run r06 passes the whole sign-off (SIGNOFF PASS, 28 checks; frozen, antenna, rebuilt, levels,
-faults and record do not apply to this run). The project's own checks of the routed block
-pass, and each was seen to fail once with its bound below the measured figure
+Both revisions pass the whole sign-off: `wfu` in run r07 (SIGNOFF PASS, 29 checks; frozen,
+antenna, rebuilt, levels and record do not apply) and `wfu_eco` in run r08 (SIGNOFF PASS, 29
+checks). `signoff/pending` is empty. The ECO revision keeps the clock tree, the flops, the SRAMs
+and every other cell where they were, adds 52 repeaters, and meets the ECO budgets. The
+project's own checks of both routed layouts pass, and each was seen to fail once on a bad input
 ([doc/checks.rst](doc/checks.rst)). Flat timing across a hierarchy does not apply, because `wfu`
 is a single level.
 
-RTL freeze is declared: the RTL stands as of commit 4380b7b, and the outline is fixed in
-`flow/config.mk` as die (0, 0) to (271.02, 171.02) and core (2.16, 2.16) to (268.86, 168.86),
-in um. After the freeze an RTL change needs a reason from a report, a review or a failing test.
+RTL freeze stands: the RTL is as of commit 4380b7b, and the outline is fixed in
+`flow/config.mk` as die (0, 0) to (271.02, 171.02) and core (2.16, 2.16) to (268.86, 168.86), in
+um. The ECO changed no RTL, constraint or script of the base.
 
-The project's own equivalence proof of the placed netlist passes in CI. It treats an x in the
-RTL as don't-care: the commit block reads two arrays at an index with 32 codes for 28 entries
-(see [tools/README.rst](tools/README.rst)).
-
-The one open item, a row in `signoff/pending`, is the specification's cell ceiling, which reads
-100,000 where the plan has 50,000.
-
-The ECO revision (correction stream on the south edge, tighter port budgets) is not started.
+Release 1.0 is recorded in [doc/release.rst](doc/release.rst) with its listed weaknesses. Three
+mutants still count as survivors in the sign-off's mutant check, because its bench sees only the
+ports; the project's assertion run catches two of them when planted, and none of the three
+changes a port.
 
 ## Use
 
 The project needs the sign-off command `signoff`, OpenROAD with the stock flow in `$FLOW_HOME`,
-Verilator and Python 3, and the tools named in [tools/README.rst](tools/README.rst), which says
-which tool runs each step.
+Verilator and Python 3 with the klayout module, and the tools named in
+[tools/README.rst](tools/README.rst), which says which tool runs each step.
 
-    make ci          # the test command: function sign-off, layout through placement, checks,
-                     # equivalence, early sign-off, scan shift and reset simulations
-    make final       # layout to GDS (build/wfu/final)
-    make views       # hand-off views: GDS, LEF, netlist, SPEF, SDC, Liberty at three corners
-    make signoff     # layout to GDS, then the whole sign-off run
-    make routed-checks            # clock tree, utilization, SLVT share, scan shift on the routed block
-    make routed-checks-selftest   # each routed check must fail with its bound below the measured figure
+    make ci              # the test command: function sign-off, layout through placement, checks,
+                         # equivalence, early sign-off, scan shift, reset and assertion simulations
+    make final           # base revision to GDS (build/wfu/final)
+    make eco-revision    # ECO revision on the routed base (build/wfu_eco/final)
+    make views           # hand-off views of both revisions: GDS, LEF, netlist, SPEF, SDC by mode,
+                         # Liberty at three corners
+    make signoff         # both revisions, the whole sign-off of both levels, the project's checks,
+                         # then make release, the release bars of both levels
+    make project-checks  # routed checks and their self-tests, ECO pin and layer checks, equivalence
 
 `.ci/run` installs what it needs and runs `make ci`.
 
 ## Documents
 
-The plan, the interface specification, the engine and datapath descriptions,
-the register map, integration notes, verification, the project's own checks, and the design
-review table are in `doc/`. Runs are recorded in `runs/`.
+The plan (with the ECO revision), the interface specification, the engine and datapath
+descriptions, the register map, integration notes, verification, the project's own checks, the
+design review and the release notes are in `doc/`. Runs are recorded in `runs/`.
