@@ -38,7 +38,7 @@ signoff: final eco-revision
 	$(MAKE) --no-print-directory project-checks
 	$(MAKE) --no-print-directory release
 
-project-checks: routed-checks routed-checks-selftest eco-checks eco-equivalence
+project-checks: routed-checks routed-checks-selftest equivalence eco-checks eco-equivalence
 
 release:
 	$(SIGNOFF) run $(CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/wfu_release
