@@ -1,10 +1,12 @@
 Project checks
 ==============
 
-The project's own checks cover what the sign-off command leaves out. Two are
-simulations: shifting through the scan chains of the stitched netlist, and
-the values of the control outputs after reset in four states. Three read the
-routed block: clock insertion and skew over every register and SRAM clock
+The project's own checks cover what the sign-off command leaves out. Three
+are simulations: shifting through the scan chains of the stitched netlist,
+the values of the control outputs after reset in four states, and the
+internal assertions over every run of the testbench (see
+:doc:`verification`, section Internal assertions). Three read the routed
+block: clock insertion and skew over every register and SRAM clock
 pin, the utilization of the outline, and the share of SLVT cells. Each is a
 make target, and each passes only on its pass line and exit code 0. A missing
 input, a failed build, a crash or a time-out fails it.
@@ -246,6 +248,38 @@ Scan shift, routed netlist      17 chains, 1,388 cycles a pass,     pass
 The sign-off command measures insertion and skew over the registers alone,
 and clock slew, at each corner. The clock check adds the SRAM clock pins,
 which the plan requires to sit on the register tree.
+
+ECO revision
+------------
+
+``make eco-checks`` runs the checks of the routed block on the ECO revision
+(``build/wfu_eco/final``), with the ECO constraints, and the floorplan
+check with ``WFU_REVISION=eco``. In that mode the check holds the 66
+correction pins to the east half of the south edge, no closer than 4 um to
+the corner, and in bit order from west to east (``cor_data[0]`` to
+``cor_data[63]``, then ``cor_valid`` and ``cor_ready``). Its routing-layer
+part decodes every signal wire of the routed DEF and fails on any above M7.
+
+Each part was seen to fail on a bad input:
+
+.. code-block:: text
+
+   make eco-pin-check-selftest    (the ECO pin rule on the base's routed DEF)
+       cor_data[0] is not on the east half of the south edge, clear of the corner
+   PASS eco pin check fails on the base pins
+   make routing-layer-selftest    (a copy of the ECO DEF with one signal wire moved to M8)
+       net _00270_ is routed on M8
+   PASS routing-layer check fails on a signal wire on M8
+
+The routing-layer part had never run on a routed DEF before the ECO. It
+compared the wire decoder's integer code with a name, so it never ended on
+wires; it now takes about 30 s on the routed block.
+
+Results on the ECO layout of run r08: pin sides and order pass, routing
+layers pass, clock tree as in the base (slow 227.1 to 256.4 ps, skew
+29.3 ps; fast 129.7 to 156.9 ps, skew 27.3 ps), utilization 54.7% (60,134
+cells, 8,862 um²), SLVT 2.5%, and the scan shift through all 17 chains of
+the ECO netlist.
 
 Not covered
 -----------

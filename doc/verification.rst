@@ -535,7 +535,8 @@ default value can arise is listed with its verdict.
 Mutants
 -------
 
-The last sign-off run of the function checks gave the figures below.
+The whole sign-off runs r07 (base) and r08 (ECO revision) gave the figures
+below, the same in both.
 
 ==============================  ======================================
 Figure                          Value
