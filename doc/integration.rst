@@ -59,9 +59,10 @@ clock pins
 skew                            31 ps (29 ps with SRAMs)     27 ps
 ==============================  ===========================  ===================
 
-The mean and the register skew are the sign-off's figures of run r06; the
-range is the routed clock check's on the same layout, and the fast-corner
-mean is the sign-off's port-skew reference. The specification allows 350 ps
+The means and the register skew are the sign-off's figures of runs r07 and
+r08 (the fast-corner mean is its port-skew reference), and the ranges are
+the routed clock check's on the same layouts. Both revisions give the same
+figures. The specification allows 350 ps
 of insertion and 80 ps of skew.
 
 ==================  ===============================  ==================================
@@ -84,10 +85,12 @@ AHB-Lite, ``irq``   1,000 ps (50%) each way in the   unchanged
 Every input is also held for hold checks at a minimum input delay of 0 ps,
 that is, an input may change at the mean clock arrival but not before. The
 thinnest margin against that is at the scan inputs: ``scan_in[16]`` into the
-first flop of chain 16 has 7.6 ps of hold slack at the fast corner (run
-r06), so the parent's path from its scan source to ``scan_in[16]`` must be
+first flop of chain 16 has 7.6 ps of hold slack at the fast corner (runs
+r07 and r08), so the parent's path from its scan source to ``scan_in[16]`` must be
 at least -7.6 ps, in practice any path with a flop and a wire. The other
-scan inputs have more. The functional inputs have at least 25 ps.
+scan inputs have more. At the fast corner the ingest inputs have 25.0 ps
+and ``cor_ready`` 42.9 ps in the ECO revision (30.1 ps in the base), from
+the ECO change report of run r08.
 
 Resets
 ------
@@ -119,8 +122,8 @@ Power
 The block is fed through its M9 block pins. The grid is sized for about
 80 mW at the typical corner, of which the 16 SRAMs draw about 60 mW with the
 specification's macro powers added. The block's own static drop is 1.02% of
-the supply on VDD and 0.92% on VSS (run r06, 7.1 mV worst at a boundary
-bank), fed at its M9 pins. A parent's drop to those pins adds to it, so the
+the supply on VDD and 0.92% on VSS in both revisions (runs r07 and r08,
+7.1 mV worst at a boundary bank), fed at its M9 pins. A parent's drop to those pins adds to it, so the
 parent keeps its share within the remaining 1.98% of the 3% limit.
 
 Hand-off views
