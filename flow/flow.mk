@@ -49,21 +49,32 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*' \
   -o $(WFU_RESULTS)/1_1_yosys_canonicalize.rtlil
 
-# a stage is made again when a script that the stock flow does not track is newer than its result
+# A stage is made again when the content of a script that the stock flow does not track has
+# changed since the stage was made, not its date, so that a fresh checkout over a kept build
+# folder redoes only what changed. The hashes stand in build/wfu/stamps.
+WFU_STAMPS := $(WFU_BUILD)/stamps
 define stale
-	@for file in $(2); do \
-	  if [ -f $(WFU_RESULTS)/$(1) ] && [ $$file -nt $(WFU_RESULTS)/$(1) ]; then \
-	    echo "$$file changed: $(1) is made again"; rm -f $(WFU_RESULTS)/$(1); \
-	  fi; \
-	done
+	@mkdir -p $(WFU_STAMPS); cat $(2) | sha256sum > $(WFU_STAMPS)/$(1).new; \
+	if [ -f $(WFU_RESULTS)/$(1) ] && ! cmp -s $(WFU_STAMPS)/$(1).new $(WFU_STAMPS)/$(1); then \
+	  echo "inputs of $(1) changed: it is made again"; rm -f $(WFU_RESULTS)/$(1); \
+	fi; \
+	mv $(WFU_STAMPS)/$(1).new $(WFU_STAMPS)/$(1)
 endef
 
-.PHONY: synth floorplan place cts route eco final flow-check floorplan-check place-timing place-ir place-picture \
-  clock-check utilization-check vt-check layout-picture floorplan-picture views-base
+# stamp file $(1) takes a new date only when the content of files $(2) changes
+define content_stamp
+	@mkdir -p $(dir $(1)); cat $(2) | sha256sum > $(1).new; \
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
 
 # synthesis at the slow corner
 synth: $(WFU_RESULTS)/1_2_yosys.v
-$(WFU_RESULTS)/1_2_yosys.v: $(WFU_RTL_FILES) $(WFU_SDC_FUNC) $(SYNTH_SCRIPT)
+$(WFU_STAMPS)/synth: FORCE
+	$(call content_stamp,$@,$(WFU_RTL_FILES) $(WFU_SDC_FUNC) $(SYNTH_SCRIPT))
+$(WFU_RESULTS)/1_2_yosys.v: $(WFU_STAMPS)/synth
 	@test -n "$(strip $(WFU_RTL_FILES))" || (echo "design.json lists no RTL files"; exit 1)
 	mkdir -p $(WFU_SYNTH_DIR) $(WFU_RESULTS)
 	$(call synth_command,$(WFU_TOP),$(WFU_SDC_FUNC),$(WFU_RTL_FILES),$(WFU_RTL_INCLUDES),$(WFU_SYNTH_DIR)) \

@@ -9,12 +9,21 @@ ECO_ORFS_MAKE = $(ORFS_MAKE) FLOW_VARIANT=eco SDC_FILE=$(abspath $(WFU_ECO_SDC_F
 
 .PHONY: eco-revision views-eco views
 
+# the eco step is made again when its scripts' content changes, or when the base is newer
+define stale_eco
+	@mkdir -p $(WFU_STAMPS); cat $(1) | sha256sum > $(WFU_STAMPS)/eco.new; \
+	if [ -f $(WFU_ECO_RESULTS)/6_1_fill.odb ] && ! cmp -s $(WFU_STAMPS)/eco.new $(WFU_STAMPS)/eco; then \
+	  echo "inputs of the eco step changed: it is made again"; rm -f $(WFU_ECO_RESULTS)/6_1_fill.odb; \
+	fi; \
+	mv $(WFU_STAMPS)/eco.new $(WFU_STAMPS)/eco
+endef
+
 # the script starts from the base's final database and writes 6_1_fill.odb of its own variant;
 # the stock final report and GDS merge then run on it
 eco-revision: final
 	mkdir -p $(WFU_ECO_RESULTS) $(WFU_ECO_FINAL)
-	if [ ! -f $(WFU_ECO_RESULTS)/6_1_fill.odb ] || [ -n "$$(find $(WFU_RESULTS)/6_final.odb flow/eco_revision.tcl \
-	    flow/eco_revision.mk flow/plan.tcl $(WFU_ECO_SDC_FUNC) -newer $(WFU_ECO_RESULTS)/6_1_fill.odb)" ]; then \
+	$(call stale_eco,flow/eco_revision.tcl flow/eco_revision.mk flow/plan.tcl $(WFU_ECO_SDC_FUNC))
+	if [ ! -f $(WFU_ECO_RESULTS)/6_1_fill.odb ] || [ $(WFU_RESULTS)/6_final.odb -nt $(WFU_ECO_RESULTS)/6_1_fill.odb ]; then \
 	  rm -f $(WFU_ECO_RESULTS)/6_1_fill.odb $(WFU_ECO_RESULTS)/6_final.* $(WFU_ECO_LOGS)/6_report.log; \
 	  cp $(WFU_ECO_SDC_FUNC) $(WFU_ECO_RESULTS)/6_1_fill.sdc; \
 	  $(ECO_ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/eco_revision.tcl) RUN_LOG_NAME_STEM=6_0_eco_revision \
