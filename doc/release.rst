@@ -24,9 +24,27 @@ as they were. The ECO section of :doc:`plan` gives the derivation and
 Release run
 -----------
 
-The release run, ``make signoff`` from a clean checkout with an empty
-build folder, is run r09. Its record follows in ``runs/`` and in this
-section.
+The figures of release 1.0 come from run r09, ``make signoff`` from a clean
+checkout of commit 4e1d23a with an empty build folder. It rebuilt both
+revisions, ran the whole sign-off and the release bars of both levels and
+the project's checks of both routed revisions, in 1 h 29 min with a peak of
+11.1 GB in one process.
+
+=====================  ==========================  ==========================
+Run                    ``wfu`` (base)              ``wfu_eco`` (ECO)
+=====================  ==========================  ==========================
+whole sign-off         SIGNOFF PASS, 30 checks     SIGNOFF PASS, 31 checks
+``--release``          SIGNOFF PASS, 30 checks     SIGNOFF PASS, 31 checks
+not applicable         frozen, antenna, rebuilt,   antenna, rebuilt, levels
+                       levels
+project checks         pass                        pass
+=====================  ==========================  ==========================
+
+Antenna does not apply because the kit has no antenna rules, rebuilt
+because no committed view is compared, levels because the block has no
+hardened partition, and frozen to the base because it is the start. The
+record, faults and lock checks passed in every run. The hand-off views of
+both revisions build with ``make views``. The record is in ``runs/``.
 
 Listed misses and weaknesses
 ----------------------------

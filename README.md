@@ -11,17 +11,18 @@ budgets.
 
 ![ECO revision floorplan](doc/floorplan_eco.png)
 
-The picture shows the ECO revision of commit 62660b1 (`make floorplan-picture`): the 16 SRAM
+The picture shows the ECO revision of commit 4e1d23a (`make floorplan-picture`): the 16 SRAM
 banks with their names, the placed logic cells without routing, the port groups on their edges,
 and the correction pins below the ECO corridor on the south edge, where the base has them on the
 east edge ([doc/floorplan.png](doc/floorplan.png)).
 
 ## Targets and results
 
-Base figures are from the whole sign-off run r07 and ECO figures from run r08, both on the
-layouts of commit 62660b1 (the base layout is that of commit edb9c4f, rebuilt unchanged), recorded
-in `runs/signoff.csv` with excerpts in `runs/`. Rows marked with a `make` target are the project's
-own checks on the same layouts; the release run r09 is in [doc/release.rst](doc/release.rst).
+Every figure is from release run r09: `make signoff` from a clean checkout of commit 4e1d23a
+with an empty build folder, which rebuilt both revisions, ran the whole sign-off and the
+release bars of `wfu` and `wfu_eco` and the project's checks (marked with their `make` target).
+Its figures equal those of runs r07 (base) and r08 (ECO), recorded in `runs/signoff.csv`;
+excerpts are in `runs/`.
 
 | Target | Specification or plan | Base (`wfu`) | ECO (`wfu_eco`) |
 |---|---|---|---|
@@ -51,23 +52,24 @@ own checks on the same layouts; the release run r09 is in [doc/release.rst](doc/
 | ECO nets routed again | | | 118 |
 | Longest window (`bench_window_cycles`) | ≤ 1,200 | 285 | 285 |
 | Ingest stall cycles | 0 | 0 | 0 |
-| Power on the workload, typical corner | | 73.5 mW (64.8 mW in the SRAMs) | 73.5 mW |
+| Power on the workload, typical corner | | 73.5 mW | 73.5 mW |
 | IR drop, VDD and VSS | ≤ 3% | 1.02%, 0.92% | 1.02%, 0.92% |
 | DRC, LVS, routing, grid, electrical | clean | pass | pass |
 | Gate simulation, equivalence, RTL check, crossings | pass | pass | pass |
 | Equivalence with the RTL (`make equivalence`, `make eco-equivalence`) | pass | pass (placed netlist) | pass (routed ECO netlist) |
 | Coverage (lines, branches) | ≥ 90% | 100%, 100% | 100%, 100% |
 | Mutants caught (all, control) | ≥ 85%, ≥ 70% | 96.7%, 90.0% | 96.7%, 90.0% |
-| Assertions over every bench run (`make bench-assertions`) | pass | pass | same RTL |
+| Assertions over every bench run (`make bench-assertions`, in CI, not in r09) | pass | pass (CI on commit 94f8548) | same RTL |
 | Scan shift through all 17 chains, routed netlist | pass | pass | pass |
 
 ## What is closed and what is open
 
-Both revisions pass the whole sign-off: `wfu` in run r07 (SIGNOFF PASS, 29 checks; frozen,
-antenna, rebuilt, levels and record do not apply) and `wfu_eco` in run r08 (SIGNOFF PASS, 29
-checks). `signoff/pending` is empty. The ECO revision keeps the clock tree, the flops, the SRAMs
-and every other cell where they were, adds 52 repeaters, and meets the ECO budgets. The
-project's own checks of both routed layouts pass, and each was seen to fail once on a bad input
+Release 1.0 is signed off. In run r09 both revisions pass the whole sign-off and the release
+bars with nothing open: `wfu` SIGNOFF PASS with 30 checks (frozen, antenna, rebuilt and levels do
+not apply) and `wfu_eco` SIGNOFF PASS with 31 checks (antenna, rebuilt and levels do not apply).
+`signoff/pending` is empty. The ECO revision keeps the clock tree, the flops, the SRAMs and every
+other cell where they were, adds 52 repeaters, and meets the ECO budgets. The project's own
+checks of both routed layouts pass, and each was seen to fail once on a bad input
 ([doc/checks.rst](doc/checks.rst)). Flat timing across a hierarchy does not apply, because `wfu`
 is a single level.
 
@@ -75,7 +77,8 @@ RTL freeze stands: the RTL is as of commit 4380b7b, and the outline is fixed in
 `flow/config.mk` as die (0, 0) to (271.02, 171.02) and core (2.16, 2.16) to (268.86, 168.86), in
 um. The ECO changed no RTL, constraint or script of the base.
 
-Release 1.0 is recorded in [doc/release.rst](doc/release.rst) with its listed weaknesses. Three
+[doc/release.rst](doc/release.rst) names release 1.0, its two revisions and its listed
+weaknesses. Three
 mutants still count as survivors in the sign-off's mutant check, because its bench sees only the
 ports; the project's assertion run catches two of them when planted, and none of the three
 changes a port.
