@@ -76,4 +76,4 @@ routing-layer-selftest: eco-revision
 
 # the eco netlist against the frozen RTL, with the base job's settings
 eco-equivalence: eco-revision
-	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(WFU_ECO_FINAL)/final.v EQUIV_RUN=eqcheck_eco
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(WFU_ECO_FINAL)/final.v EQUIV_RUN=equivalence_eco
