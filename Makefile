@@ -2,6 +2,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/revision.mk
+include flow/speed_grade.mk
 include scripts/simchecks.mk
 
 SIGNOFF ?= signoff

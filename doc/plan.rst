@@ -391,3 +391,151 @@ SRAMs                             untouched          untouched
 
 The 1% counts the base's placed standard cells without fillers, decaps and
 taps (60,082 in run r06), so 600 cells.
+
+Speed grade at 1 GHz
+--------------------
+
+A faster speed grade of the same block, level ``wfu_1g``, runs the core clock
+at 1.000 ns at the slow corner (SS, 0.63 V, 100 C, 5% OCV). It is closed by
+implementation alone: the RTL as frozen at commit 4380b7b, the outline, the
+macro placement, the power grid and the base revision's pin map stay as they
+are, and every other target stands as for the base. Its own constraints
+differ from the base's only in the core period; every port budget is the same
+share of the shorter period (ingest inputs 55%, 550 ps; correction and
+``ing_ready`` outputs 40%, 400 ps; ``cor_ready``, reset and scan inputs 45%,
+450 ps). The fabric clock and the shift mode are unchanged.
+
+The cycle
+~~~~~~~~~
+
+A register-to-register path at the slow corner, from the routed base's
+figures:
+
+===================================  ==========  =======================================
+Item                                 ps          Source
+===================================  ==========  =======================================
+period                               1,000
+setup uncertainty                    -33         the specification
+clock OCV after reconvergence        -8 to -15   5% early and late on the launch and
+                                                 capture branches below the common
+                                                 point; 230 to 250 ps of insertion
+clock-to-QN, SDFHx1 RVT              -112 to     at 3.6 to 6 fF; LVT is about 25% and
+                                     -130        SLVT about 40% faster
+setup, SDFHx1/x2 RVT                 -16 to -21
+logic and wire, late derate on       about 800   derated by 5%: about 760 ps of logic
+                                                 as the Liberty gives it
+===================================  ==========  =======================================
+
+At 1.111 ns the same path has about 910 ps of logic. The worst paths of the
+base carry 790 to 890 ps of derated logic, so they need 2% to 11% less.
+
+The routed base at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed base database, timed with the speed grade's constraints on its own
+extraction at the slow corner (``make wfu_1g-probe-base``, run r10), has 55
+failing endpoints, a worst slack of -68.9 ps and a total of -837.8 ps. The
+same extraction gives the base +42.1 ps at 1.111 ns, where the sign-off
+reads +58.5 ps, so this extraction is about 16 ps more pessimistic than the
+sign-off's. Hold at the fast corner is +7.5 ps, unchanged, since no hold
+path depends on the core period.
+
+=======================  =========  ========  =========
+Unit                     Endpoints  WNS, ps   TNS, ps
+=======================  =========  ========  =========
+engine 2, matcher        12         -68.9     -178.8
+engine 1, matcher        12         -61.4     -147.7
+commit                   2          -61.0     -116.1
+engine 3, matcher        5          -37.4     -86.6
+engine 0, matcher        16         -34.1     -148.5
+engine 0, extract        2          -30.5     -36.9
+engine 3, record writer  2          -26.0     -32.4
+scheduler                1          -25.4     -25.4
+engine 1, defect list    3          -24.4     -65.4
+total                    55                   -837.8
+=======================  =========  ========  =========
+
+The worst path of each group, read in full:
+
+- Matcher (45 endpoints, all four engines). From ``lane_far`` and
+  ``lane_distance`` to ``nearest_partner``: the nearest-lane search over 32
+  lanes, an OR of the 32 reach bits for each of seven distances, the
+  smallest distance reached, a 3-bit equality on every lane, and the lowest
+  matching lane index. 17 to 21 cells, nearly all x1 RVT and LVT, among them
+  a chain of six to nine AO331 and OA331 gates of 40 to 70 ps each: the
+  synthesis at 1.111 ns built the lowest-index pick as a ripple chain. Net
+  delay is small (loads of 0.5 to 1.5 fF); one rebuffered net of 21 loads
+  adds 44 ps. The capture register is clocked 39 ps before the launch one.
+- Commit (2 endpoints). From ``state_q`` to ``last_q`` and
+  ``picked_entry_q``: a chain of 12 OA331x1 RVT gates of 44 to 55 ps, the
+  priority pick of the next entry to commit, again as a ripple.
+- Scheduler (1). From ``sel_kind_q`` through a ripple-carry adder of seven
+  FAx1 RVT and four MAJx2 to ``dispatch``.
+- Extract and defect list (5). From ``head_row`` through an AND tree into two
+  weak drivers: an OA21x2 that drives 17.8 fF in 100 ps, and an INVx1 that
+  drives 7.7 fF in 104 ps.
+- Record writer (2). From the matcher's ``sweep_next`` to ``read_t``, 23
+  cells of x1 logic.
+
+None of these is a loop that only an RTL change can cut: each is one cycle of
+combinational logic that the synthesis built for 1.111 ns as chains and weak
+cells. The gap is 2% to 11% of the logic.
+
+Levers and their costs
+~~~~~~~~~~~~~~~~~~~~~~
+
+1. Synthesis at the new period. The synthesis builds for the constraints'
+   clock; at 1.000 ns it is expected to build the lowest-index picks and the
+   adder as trees rather than ripples, for a few percent more area and no
+   leakage of note. This is the first lever, and it changes nothing else.
+2. Vt. The routed base has 1,510 SLVT cells among 60,082 (2.5%), 3,156 LVT
+   and 55,416 RVT, against the limit of 25% SLVT. The rule is the repair's
+   own: the setup repair, after the clock tree and after global routing, swaps
+   a cell to LVT or SLVT only on a path that misses the margin, and only
+   where a swap gains more than a size change (the repair's Vt swap, which
+   the base flow already allows). No cell off a failing path changes Vt, and
+   the share is measured by ``make vt-check``. The cost is leakage: at the
+   typical corner an OA331x1 leaks 0.14 nW in RVT, 1.3 nW in LVT and 13 nW in
+   SLVT, so each thousand cells taken from RVT to SLVT adds about 13 mW at the
+   typical corner (the sign-off's power corner) and about seven times that at
+   the slow one. The plan expects a few hundred to 2,000 such cells. The
+   IR drop scales with power: 1.02% at 73.5 mW leaves room up to about
+   200 mW within 3%.
+3. Sizing and placement. The repair upsizes the weak drivers of the extract
+   paths and buffers the high-fanout nets. The matcher's paths are made of
+   cells, not wires, so the engines' placement density and grouping are kept
+   as in the base (``PLACE_DENSITY`` 0.62); the SRAM-to-engine and crossbar
+   paths keep over 100 ps of slack at 1.000 ns and are not planned to change.
+4. Clock. The tree is built as in the base. No skew is used on purpose. The
+   setup repair may change a clock buffer on a near miss; insertion and skew
+   over all registers and the SRAM clock pins are measured at both corners by
+   ``make clock-check`` and held to the specification's 350 ps and 80 ps, and
+   the sign-off's port skew to 5% of the period (50 ps).
+5. Hold at the fast corner. Faster cells on setup paths shorten those paths,
+   but they carry 800 ps of logic; the short paths that set hold are not on
+   them. Hold is repaired at both corners with the base's 10 ps margin, by
+   delay buffers at the failing endpoint's own input, and by sizing only
+   where setup slack allows. ``scan_in[16]`` (+7.6 ps) is on the fabric clock
+   and its path is unchanged by the core period. The routed repair stage
+   keeps its 3 ps hold margin.
+
+Attempts
+~~~~~~~~
+
+Each attempt is judged at placement and global route, and routed in detail
+only with no overflow and setup within the global-route floor.
+
+1. Synthesis at 1.000 ns and the base flow's repair with the speed grade's
+   constraints, as above.
+2. If paths still miss after attempt 1, read them: where the repair stopped
+   short of the target on paths of many x1 cells, a larger setup margin after
+   the tree, so that the repair pays for the 16 ps by which this extraction
+   and the sign-off differ in the other direction at global route.
+3. If the launch registers' clock-to-Q is what is left, LVT scan flops at the
+   launch and capture registers of the failing paths only, by a scripted rule
+   after the clock tree, with hold repair after it.
+
+If 1.000 ns is missed after three such attempts, the miss is listed in
+``signoff/pending`` with its best figures, and the cause of each path that
+stays is written here. An RTL change (for example a pipeline stage in the
+matcher's nearest-lane search) would be a job of its own.

@@ -18,9 +18,12 @@ WFU_TOP          := wfu
 WFU_RTL_FILES    ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 WFU_RTL_INCLUDES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))' 2>/dev/null)
 
+# a speed grade passes its own folder, constraints and settings on make's command line
 WFU_SDC_FUNC  := constraints/wfu_func.sdc
 WFU_SDC_SHIFT := constraints/wfu_shift.sdc
 WFU_BUILD     := build/wfu
+WFU_FLOW_CONFIG := $(FLOW_MK_DIR)/config.mk
+WFU_OWN_CONFIG   = $(filter-out $(abspath $(FLOW_MK_DIR)/config.mk),$(abspath $(WFU_FLOW_CONFIG)))
 WFU_SYNTH_DIR := $(WFU_BUILD)/synth
 WFU_RESULTS   := $(WFU_BUILD)/results/asap7/wfu/base
 WFU_FLOORPLAN_DEF  := $(WFU_BUILD)/floorplan/floorplan.def
@@ -44,7 +47,7 @@ WFU_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # the stock flow, driven with the project's settings; DONT_USE_CELLS goes on the command line,
 # where the platform can't overwrite it (DFFHQx4 has no scan twin)
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath $(FLOW_MK_DIR)/config.mk) WORK_HOME=$(WFU_BUILD) FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(WFU_FLOW_CONFIG)) WORK_HOME=$(WFU_BUILD) FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=8 VERILOG_FILES="$(abspath $(WFU_RTL_FILES))" \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*' \
   -o $(WFU_RESULTS)/1_1_yosys_canonicalize.rtlil
@@ -86,7 +89,7 @@ $(WFU_RESULTS)/1_2_yosys.v: $(WFU_STAMPS)/synth
 
 # floorplan, macros, pins, taps and grid
 floorplan: synth
-	$(call stale,2_1_floorplan.odb,$(FLOW_MK_DIR)/scan_swap.tcl $(FLOW_MK_DIR)/plan.tcl $(FLOW_MK_DIR)/config.mk)
+	$(call stale,2_1_floorplan.odb,$(FLOW_MK_DIR)/scan_swap.tcl $(FLOW_MK_DIR)/plan.tcl $(FLOW_MK_DIR)/config.mk $(WFU_OWN_CONFIG))
 	$(call stale,2_2_floorplan_macro.odb,$(FLOW_MK_DIR)/blockages.tcl $(FLOW_MK_DIR)/plan.tcl)
 	$(ORFS_MAKE) floorplan
 	mkdir -p $(dir $(WFU_FLOORPLAN_DEF))
