@@ -418,3 +418,99 @@ every input.
      - closed
      - README targets table; floorplan check (utilization, outline, routing
        layers); sign-off ``sdc`` and ``routing`` checks
+
+Speed grade review
+------------------
+
+The speed-grade section of the plan was reviewed against the requirements,
+the limits of ``wfu_1g`` and the routed base's timing at 1.000 ns, before the
+first layout of the speed grade. The plan was then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan read all 45 failing matcher endpoints as the nearest-lane
+       search. Only 10 are (``nearest_partner``, TNS -413 ps); 33 are the
+       matched-flag update (``matched``, TNS -135.5 ps, worst -13.5 ps), and
+       the synthesis at 1.000 ns names a ``read_t`` to ``matched`` path as
+       its latest, so the first lever moves the worst path onto a group that
+       the plan had not read.
+     - serious
+     - The plan reads the matched-flag paths with their cause and the
+       lever that takes them (the synthesis at the new period and sizing).
+     - run r11 (``make wfu_1g-probe``): no ``matched`` endpoint within
+       60 ps; sign-off ``slack`` on ``wfu_1g``
+   * - S2
+     - Attempts 2 and 3 were not different levers: the LVT scan flops of
+       attempt 3 are what attempt 1's repair already does (the base has 154
+       LVT and 106 SLVT scan flops, some on the worst paths), and attempt
+       2's margin rested on global-route timing being optimistic, where the
+       base reads +33.5 ps at global route, +42.1 ps routed and +58.5 ps at
+       sign-off.
+     - serious
+     - Attempts 2 and 3 are now useful skew on the capture registers of the
+       nearest-lane search and the commit pick, counted by the clock check,
+       and scripted sizing and fanout splitting of the matcher's broadcast
+       nets with a listed SLVT rule.
+     - not run: attempt 1 met 1.000 ns (run r11)
+   * - S3
+     - Hold at the fast corner was put on ``scan_in[16]`` (+7.8 ps) and the
+       claim was that setup's faster cells stay off the hold paths. The worst
+       hold is a core-clock shift path (+7.5 ps), and a flop taken to LVT or
+       SLVT loses about 10 or 17 ps of hold on its own shift path; 345 of the
+       369 hold endpoints under 18 ps are SI pins.
+     - moderate
+     - The plan states the hold cost of a flop's Vt and repairs shift-path
+       hold at the SI pin, off the functional path.
+     - run r11: hold +9.5 ps at the fast corner (``make wfu_1g-probe``);
+       sign-off ``slack`` at FF; ``make wfu_1g-scan-shift`` on the routed
+       netlist
+   * - S4
+     - Leakage was overstated a thousand times (13 mW for a thousand SLVT
+       cells, where the Liberty's pW give 13 uW), and the real cost, the
+       dynamic power at the higher clock (73.5 mW to about 82 mW), and its IR
+       drop were not given.
+     - moderate
+     - Units corrected; the plan gives the power and IR estimate at 1 GHz.
+     - sign-off ``power`` and ``ir`` on ``wfu_1g`` (run r11)
+   * - S5
+     - The cycle table understated the overheads on the worst paths: setup
+       up to 34.6 ps (not 21), the clock term up to 26.1 ps (not 15), so the
+       defect-list path has 772 ps of logic, and the gap is 2.9% to 7.8% of
+       the logic, not 2% to 11%.
+     - moderate
+     - The table gives the recomputed ranges.
+     - run r10 probe (``make wfu_1g-probe-base``)
+   * - S6
+     - Path readings wrong in detail (the scheduler's adder has six FAx1 and
+       two MAJx2; the defect list's weak driver is an OR3x2 at 11.5 fF), and
+       the sizing of the matcher's already-SLVT broadcast buffer (about
+       23 ps by its tables) was not planned.
+     - minor
+     - Readings corrected; sizing of the broadcast nets is in lever 3 and
+       attempt 3.
+     - run r11 probe: the matcher's worst path at +48.4 ps
+   * - S7
+     - SRAM input hold at the fast corner (+15.5 ps on the base) was not
+       covered, while the plan let the setup repair change clock buffers,
+       and the SRAM clock buffers are sized at the slow corner only.
+     - minor
+     - The plan states the SRAM input hold and names the check that covers
+       every SRAM input pin.
+     - sign-off ``slack`` hold at FF on ``wfu_1g``; ``make
+       wfu_1g-clock-check`` at both corners with the SRAM pins
+   * - S8
+     - "Synthesis at the new period changes nothing else" is not true: a
+       new netlist means new placement, stitch, tree and routing, so every
+       base figure the plan leans on has to be measured again.
+     - minor
+     - Said so; every speed-grade figure in the README comes from the speed
+       grade's own runs.
+     - runs r11 and later; README targets table, speed-grade column

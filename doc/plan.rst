@@ -403,31 +403,37 @@ are, and every other target stands as for the base. Its own constraints
 differ from the base's only in the core period; every port budget is the same
 share of the shorter period (ingest inputs 55%, 550 ps; correction and
 ``ing_ready`` outputs 40%, 400 ps; ``cor_ready``, reset and scan inputs 45%,
-450 ps). The fabric clock and the shift mode are unchanged.
+450 ps), and the crossing bounds, which are one core period, become 1,000 ps.
+The fabric clock and the shift mode are unchanged.
+
+A new synthesis means a new placement, scan stitch, tree and routing, so
+every figure of the base that this section leans on (hold, port skew, IR
+drop, SRAM input hold, the cells on each path) is measured again on the speed
+grade's own layout; the figures of the base below are the starting point
+only.
 
 The cycle
 ~~~~~~~~~
 
-A register-to-register path at the slow corner, from the routed base's
-figures:
+A register-to-register path at the slow corner, from the nine worst paths of
+the routed base at 1.000 ns (run r10):
 
-===================================  ==========  =======================================
-Item                                 ps          Source
-===================================  ==========  =======================================
+===================================  ============  =======================================
+Item                                 ps            Source
+===================================  ============  =======================================
 period                               1,000
-setup uncertainty                    -33         the specification
-clock OCV after reconvergence        -8 to -15   5% early and late on the launch and
-                                                 capture branches below the common
-                                                 point; 230 to 250 ps of insertion
-clock-to-QN, SDFHx1 RVT              -112 to     at 3.6 to 6 fF; LVT is about 25% and
-                                     -130        SLVT about 40% faster
-setup, SDFHx1/x2 RVT                 -16 to -21
-logic and wire, late derate on       about 800   derated by 5%: about 760 ps of logic
-                                                 as the Liberty gives it
-===================================  ==========  =======================================
+setup uncertainty                    -33           the specification
+clock term: launch late, capture     -7 to -26     5% early and late below the common
+early, less reconvergence credit                   point; 230 to 250 ps of insertion
+clock-to-QN, SDFHx1 RVT              -112 to -136  at 3.6 to 7.3 fF; LVT is about 25% and
+                                                   SLVT about 40% faster
+setup, SDFHx1/x2 RVT                 -16 to -35    grows with the slew at D
+logic and wire, late derate on       772 to 817    derated by 5%
+===================================  ============  =======================================
 
-At 1.111 ns the same path has about 910 ps of logic. The worst paths of the
-base carry 790 to 890 ps of derated logic, so they need 2% to 11% less.
+At 1.111 ns the same paths have 111 ps more. The worst paths of the base
+carry 790 to 890 ps of derated logic, so they need 2.9% (scheduler) to 7.8%
+(engine 2's matcher) less.
 
 The routed base at 1.000 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -437,8 +443,7 @@ extraction at the slow corner (``make wfu_1g-probe-base``, run r10), has 55
 failing endpoints, a worst slack of -68.9 ps and a total of -837.8 ps. The
 same extraction gives the base +42.1 ps at 1.111 ns, where the sign-off
 reads +58.5 ps, so this extraction is about 16 ps more pessimistic than the
-sign-off's. Hold at the fast corner is +7.5 ps, unchanged, since no hold
-path depends on the core period.
+sign-off's. Hold at the fast corner is +7.5 ps.
 
 =======================  =========  ========  =========
 Unit                     Endpoints  WNS, ps   TNS, ps
@@ -455,85 +460,108 @@ engine 1, defect list    3          -24.4     -65.4
 total                    55                   -837.8
 =======================  =========  ========  =========
 
-The worst path of each group, read in full:
+The worst paths, read in full:
 
-- Matcher (45 endpoints, all four engines). From ``lane_far`` and
-  ``lane_distance`` to ``nearest_partner``: the nearest-lane search over 32
-  lanes, an OR of the 32 reach bits for each of seven distances, the
-  smallest distance reached, a 3-bit equality on every lane, and the lowest
-  matching lane index. 17 to 21 cells, nearly all x1 RVT and LVT, among them
-  a chain of six to nine AO331 and OA331 gates of 40 to 70 ps each: the
-  synthesis at 1.111 ns built the lowest-index pick as a ripple chain. Net
-  delay is small (loads of 0.5 to 1.5 fF); one rebuffered net of 21 loads
-  adds 44 ps. The capture register is clocked 39 ps before the launch one.
-- Commit (2 endpoints). From ``state_q`` to ``last_q`` and
-  ``picked_entry_q``: a chain of 12 OA331x1 RVT gates of 44 to 55 ps, the
-  priority pick of the next entry to commit, again as a ripple.
-- Scheduler (1). From ``sel_kind_q`` through a ripple-carry adder of seven
-  FAx1 RVT and four MAJx2 to ``dispatch``.
-- Extract and defect list (5). From ``head_row`` through an AND tree into two
-  weak drivers: an OA21x2 that drives 17.8 fF in 100 ps, and an INVx1 that
-  drives 7.7 fF in 104 ps.
+- Matcher, nearest-lane search (10 endpoints, ``nearest_partner``, TNS
+  -413 ps, worst -68.9 ps). From ``lane_far`` and ``lane_distance``: an OR of
+  the 32 reach bits for each of seven distances, the smallest distance
+  reached, a 3-bit equality on every lane, and the lowest matching lane
+  index. 17 to 21 cells, nearly all x1 RVT and LVT, among them a chain of six
+  to nine AO331 and OA331 gates of 40 to 70 ps each: the synthesis at
+  1.111 ns built the lowest-index pick as a ripple chain. Net delay is small
+  (loads of 0.5 to 1.5 fF), but in engine 3 an AO331x1 LVT drives a BUFx3
+  SLVT with 26 loads (31 fF, 70 ps), where a BUFx6f gains about 23 ps by its
+  tables; that stage is already SLVT, so only sizing helps there.
+- Matcher, matched-flag update (33 endpoints, ``matched``, TNS -135.5 ps,
+  worst -13.5 ps). From the record writer's ``read_t`` and the engine's
+  ``commit_high`` and ``commit_low`` through the partner read, the mutual
+  compare and the write-enable decode of the 32 flags. These are 60% of the
+  failing endpoints, each only a few ps short.
+- Matcher, ``broadcast_t`` (2 endpoints, -13.1 ps), from the sweep's next
+  entry.
+- Commit (2). From ``state_q`` to ``last_q`` and ``picked_entry_q``: a chain
+  of 12 OA331x1 RVT gates of 44 to 55 ps, the priority pick of the next entry
+  to commit, again as a ripple.
+- Scheduler (1). From ``sel_kind_q`` (already an SDFHx3 SLVT) through a
+  BUFx6f with 29 loads and a ripple-carry adder of six FAx1 RVT and two MAJx2
+  to ``dispatch``.
+- Extract (2) and defect list (3). From ``head_row`` through an AND tree into
+  weak drivers: in the extract path an OA21x2 that drives 17.8 fF in 100 ps
+  and an INVx1 that drives 7.7 fF in 104 ps, in the defect-list path an OR3x2
+  that drives 11.5 fF in 104 ps.
 - Record writer (2). From the matcher's ``sweep_next`` to ``read_t``, 23
   cells of x1 logic.
 
 None of these is a loop that only an RTL change can cut: each is one cycle of
 combinational logic that the synthesis built for 1.111 ns as chains and weak
-cells. The gap is 2% to 11% of the logic.
+cells.
 
 Levers and their costs
 ~~~~~~~~~~~~~~~~~~~~~~
 
 1. Synthesis at the new period. The synthesis builds for the constraints'
    clock; at 1.000 ns it is expected to build the lowest-index picks and the
-   adder as trees rather than ripples, for a few percent more area and no
-   leakage of note. This is the first lever, and it changes nothing else.
+   adder as trees rather than ripples, and to size the matched-flag decode
+   for the shorter cycle, for a few percent more area.
 2. Vt. The routed base has 1,510 SLVT cells among 60,082 (2.5%), 3,156 LVT
    and 55,416 RVT, against the limit of 25% SLVT. The rule is the repair's
    own: the setup repair, after the clock tree and after global routing, swaps
    a cell to LVT or SLVT only on a path that misses the margin, and only
    where a swap gains more than a size change (the repair's Vt swap, which
-   the base flow already allows). No cell off a failing path changes Vt, and
-   the share is measured by ``make vt-check``. The cost is leakage: at the
-   typical corner an OA331x1 leaks 0.14 nW in RVT, 1.3 nW in LVT and 13 nW in
-   SLVT, so each thousand cells taken from RVT to SLVT adds about 13 mW at the
-   typical corner (the sign-off's power corner) and about seven times that at
-   the slow one. The plan expects a few hundred to 2,000 such cells. The
-   IR drop scales with power: 1.02% at 73.5 mW leaves room up to about
-   200 mW within 3%.
+   the base flow already allows; it swapped 154 scan flops to LVT and 106 to
+   SLVT in the base). No cell off a failing path changes Vt, and the share is
+   measured by ``make vt-check``. Leakage is small: at the typical corner an
+   OA331x1 leaks 0.14 nW in RVT, 1.3 nW in LVT and 13 nW in SLVT, so each
+   thousand cells taken from RVT to SLVT add about 13 uW (about 80 uW at the
+   slow corner). The real power cost is the clock: the workload's 73.5 mW at
+   1.111 ns scales to about 82 mW at 1.000 ns, and the IR drop from 1.02% to
+   about 1.13%, within 3%.
 3. Sizing and placement. The repair upsizes the weak drivers of the extract
-   paths and buffers the high-fanout nets. The matcher's paths are made of
-   cells, not wires, so the engines' placement density and grouping are kept
-   as in the base (``PLACE_DENSITY`` 0.62); the SRAM-to-engine and crossbar
-   paths keep over 100 ps of slack at 1.000 ns and are not planned to change.
-4. Clock. The tree is built as in the base. No skew is used on purpose. The
-   setup repair may change a clock buffer on a near miss; insertion and skew
-   over all registers and the SRAM clock pins are measured at both corners by
-   ``make clock-check`` and held to the specification's 350 ps and 80 ps, and
-   the sign-off's port skew to 5% of the period (50 ps).
-5. Hold at the fast corner. Faster cells on setup paths shorten those paths,
-   but they carry 800 ps of logic; the short paths that set hold are not on
-   them. Hold is repaired at both corners with the base's 10 ps margin, by
-   delay buffers at the failing endpoint's own input, and by sizing only
-   where setup slack allows. ``scan_in[16]`` (+7.6 ps) is on the fabric clock
-   and its path is unchanged by the core period. The routed repair stage
-   keeps its 3 ps hold margin.
+   and defect-list paths and sizes or splits the matcher's broadcast nets.
+   The matcher's paths are made of cells, not wires, so the engines'
+   placement density and grouping are kept as in the base (``PLACE_DENSITY``
+   0.62); the SRAM read and write paths keep +590 and +426 ps at 1.000 ns
+   (estimates, since the SRAM views are typical only) and are not planned to
+   change.
+4. Clock. The tree is built as in the base. No skew is used on purpose in
+   attempt 1. The setup repair may change a clock buffer on a near miss;
+   insertion and skew over all registers and the SRAM clock pins are
+   measured at both corners by ``make clock-check`` and held to the
+   specification's 350 ps and 80 ps, and the sign-off's port skew to 5% of
+   the period (50 ps).
+5. Hold at the fast corner. A flop taken from RVT to LVT or SLVT loses about
+   10 or 17 ps of hold at the fast corner on every path it launches,
+   including its own shift path to the next flop's SI pin; on the base, 369
+   hold endpoints are under 18 ps, 345 of them SI pins, and the worst is a
+   core-clock shift path (+7.5 ps), not ``scan_in[16]`` (+7.8 ps). Hold is
+   repaired at both corners with the base's 10 ps margin after the tree and
+   the 3 ps margin of the routed repair stage, by delay buffers at the
+   failing pin, which for a shift path is the SI pin, off the functional
+   path; sizing for hold is done only where setup slack allows. The SRAM
+   inputs have +15.5 ps of hold at the fast corner on the base (a flat 50 ps
+   hold from the typical view), and the SRAM clock buffers are sized against
+   the slow corner's mean arrival; the sign-off's hold check at the fast
+   corner covers every SRAM input pin.
 
 Attempts
 ~~~~~~~~
 
 Each attempt is judged at placement and global route, and routed in detail
-only with no overflow and setup within the global-route floor.
+only with no overflow and setup within the global-route floor. Global-route
+timing reads lower than the routed extraction here (+33.5 ps against
++42.1 ps on the base), and the sign-off higher again (+58.5 ps).
 
 1. Synthesis at 1.000 ns and the base flow's repair with the speed grade's
-   constraints, as above.
-2. If paths still miss after attempt 1, read them: where the repair stopped
-   short of the target on paths of many x1 cells, a larger setup margin after
-   the tree, so that the repair pays for the 16 ps by which this extraction
-   and the sign-off differ in the other direction at global route.
-3. If the launch registers' clock-to-Q is what is left, LVT scan flops at the
-   launch and capture registers of the failing paths only, by a scripted rule
-   after the clock tree, with hold repair after it.
+   constraints (levers 1 to 3).
+2. Should paths still miss, the capture registers of the nearest-lane search
+   and the commit pick get later clocks on purpose: ``insert_buffer
+   -load_pins`` on their leaf nets after the tree, stated here with the
+   amount, within the 80 ps skew and the 50 ps port skew (their registers
+   are not on port paths), and counted by ``make clock-check``.
+3. Should paths still miss after that, scripted sizing and fanout splitting
+   of the matcher's broadcast and reach nets, and SLVT on the cells of the
+   paths that still fail, by a list that the script writes with each cell's
+   gain, capped at 25% of the cells.
 
 If 1.000 ns is missed after three such attempts, the miss is listed in
 ``signoff/pending`` with its best figures, and the cause of each path that

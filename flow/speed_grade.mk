@@ -13,14 +13,16 @@ wfu_1g-%:
 	$(MAKE) --no-print-directory $* $(WFU_1G_VARS)
 
 # a routed database timed at one corner against given constraints, failing endpoints by unit:
-# PROBE_ODB, PROBE_SDC, PROBE_CORNER (slow or fast) and PROBE_REPORT
+# PROBE_ODB, PROBE_SDC, PROBE_CORNER (slow or fast), PROBE_REPORT, and PROBE_NEAR (ps), the slack
+# under which an endpoint counts (0: the failing ones)
 PROBE_CORNER ?= slow
+PROBE_NEAR   ?= 0
 .PHONY: timing-probe
 timing-probe:
 	@test -f $(PROBE_ODB) || { echo "$(PROBE_ODB) is missing"; exit 1; }
 	mkdir -p $(dir $(PROBE_REPORT))
 	CORNER=$(PROBE_CORNER) LIBS="$(if $(filter fast,$(PROBE_CORNER)),$(WFU_FAST_LIBS),$(WFU_CELL_LIBS)) $(WFU_SRAM_LIBS)" \
-	  ODB=$(PROBE_ODB) SDC=$(PROBE_SDC) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORT=$(PROBE_REPORT) \
+	  ODB=$(PROBE_ODB) SDC=$(PROBE_SDC) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORT=$(PROBE_REPORT) NEAR=$(PROBE_NEAR) \
 	  $(OPENROAD_EXE) -exit -no_init -threads 8 $(FLOW_MK_DIR)/timing_probe.tcl > $(PROBE_REPORT).log 2>&1 \
 	  || { tail -20 $(PROBE_REPORT).log; exit 1; }
 	sed -n '1,/^total/p' $(PROBE_REPORT)
@@ -31,3 +33,12 @@ wfu_1g-probe-base: final
 	  PROBE_CORNER=slow PROBE_REPORT=$(WFU_1G_BUILD)/probe/base_setup.txt
 	$(MAKE) --no-print-directory timing-probe PROBE_ODB=$(WFU_RESULTS)/6_final.odb PROBE_SDC=constraints/wfu_1g_func.sdc \
 	  PROBE_CORNER=fast PROBE_REPORT=$(WFU_1G_BUILD)/probe/base_hold.txt
+
+# the speed grade's routed database: setup endpoints within 60 ps at the slow corner, hold
+# endpoints within 10 ps at the fast corner
+.PHONY: wfu_1g-probe
+wfu_1g-probe: wfu_1g-final
+	$(MAKE) --no-print-directory timing-probe PROBE_ODB=$(WFU_1G_RESULTS)/6_final.odb PROBE_SDC=constraints/wfu_1g_func.sdc \
+	  PROBE_CORNER=slow PROBE_NEAR=60 PROBE_REPORT=$(WFU_1G_BUILD)/probe/setup.txt
+	$(MAKE) --no-print-directory timing-probe PROBE_ODB=$(WFU_1G_RESULTS)/6_final.odb PROBE_SDC=constraints/wfu_1g_func.sdc \
+	  PROBE_CORNER=fast PROBE_NEAR=10 PROBE_REPORT=$(WFU_1G_BUILD)/probe/hold.txt

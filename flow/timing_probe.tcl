@@ -1,6 +1,7 @@
 # setup or hold of a routed database against a given SDC at one corner, on extracted
 # parasitics, with the failing endpoints grouped by unit: ODB, SDC, LIBS, CORNER (slow or fast),
-# RCX_RULES and REPORT come from the environment. One corner a session, as the sign-off times it.
+# RCX_RULES and REPORT come from the environment, and NEAR (ps, default 0) the slack under which an
+# endpoint is counted. One corner a session, as the sign-off times it.
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(ODB)
 set ::clock_tree_built 1
@@ -28,7 +29,8 @@ proc unit {pin} {
   return top
 }
 
-set paths [find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+set near [expr {[info exists ::env(NEAR)] && $::env(NEAR) ne "" ? $::env(NEAR) : 0}]
+set paths [find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 -slack_max $near]
 set units {}
 foreach path $paths {
   set slack [get_property $path slack]
@@ -40,7 +42,7 @@ foreach path $paths {
 
 set out [open $::env(REPORT) w]
 puts $out [format "%s at the %s corner, %s" [expr {$check eq "max" ? "setup" : "hold"}] $::env(CORNER) $::env(SDC)]
-puts $out [format "worst slack %.1f ps, failing endpoints %d" [worst_slack -$check] [llength $paths]]
+puts $out [format "worst slack %.1f ps, endpoints under %s ps: %d" [worst_slack -$check] $near [llength $paths]]
 puts $out ""
 puts $out [format "%-24s %9s %9s %10s" unit endpoints wns_ps tns_ps]
 set total_count 0
@@ -54,7 +56,7 @@ foreach {key entry} [lsort -stride 2 -index {1 1} -real $units] {
 puts $out [format "%-24s %9d %9s %10.1f" total $total_count "" $total_tns]
 puts $out ""
 puts $out "worst endpoints"
-foreach path [lrange $paths 0 59] {
+foreach path [find_timing_paths -path_delay $check -group_path_count 60 -endpoint_path_count 1 -sort_by_slack] {
   puts $out [format "%9.1f  %-64s %s" [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
@@ -77,4 +79,4 @@ foreach path $paths {
   puts $detail $text
   close $detail
 }
-puts "probe: [llength $paths] failing endpoints"
+puts "probe: [llength $paths] endpoints under $near ps"
