@@ -16,7 +16,7 @@ all: place
 
 # the checks that run on every landing
 ci: signoff-function place flow-check floorplan-check equivalence-ci signoff-early scan-shift reset-xcheck \
-  bench-assertions
+  bench-assertions wfu_1g-ci
 
 test: ci
 
@@ -29,21 +29,23 @@ signoff-function:
 signoff-early: $(WFU_PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(WFU_PLACED_DEF)
 
-# release: both revisions from the repository, the whole sign-off of each level, the project's
-# own checks of both routed revisions, then the release bars of both levels; a level's whole run
-# and its release run read the same layout
+# release: both revisions and the speed grade from the repository, the whole sign-off of each
+# level, the project's own checks of the three routed layouts, then the release bars of the three
+# levels; a level's whole run and its release run read the same layout
 SIGNOFF_CORES ?= 8
-signoff: final eco-revision
+signoff: final eco-revision wfu_1g-final
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(WFU_1G_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory project-checks
 	$(MAKE) --no-print-directory release
 
-project-checks: routed-checks routed-checks-selftest equivalence eco-checks eco-equivalence
+project-checks: routed-checks routed-checks-selftest equivalence eco-checks eco-equivalence wfu_1g-checks
 
 release:
 	$(SIGNOFF) run $(CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/wfu_release
 	$(SIGNOFF) run $(ECO_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/wfu_eco_release
+	$(SIGNOFF) run $(WFU_1G_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/wfu_1g_release
 
 # the project's own checks of the routed block
 routed-checks: clock-check utilization-check vt-check

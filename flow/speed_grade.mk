@@ -42,3 +42,41 @@ wfu_1g-probe: wfu_1g-final
 	  PROBE_CORNER=slow PROBE_NEAR=60 PROBE_REPORT=$(WFU_1G_BUILD)/probe/setup.txt
 	$(MAKE) --no-print-directory timing-probe PROBE_ODB=$(WFU_1G_RESULTS)/6_final.odb PROBE_SDC=constraints/wfu_1g_func.sdc \
 	  PROBE_CORNER=fast PROBE_NEAR=10 PROBE_REPORT=$(WFU_1G_BUILD)/probe/hold.txt
+
+WFU_1G_CONFIG := signoff/wfu_1g.toml
+
+# CI: the speed grade's design description, its lock, design and bench checks at 1.000 ns, and
+# the early check of its constraints and taps on its placed layout
+.PHONY: wfu_1g-ci wfu_1g-design-check wfu_1g-design-check-selftest wfu_1g-function wfu_1g-early
+wfu_1g-ci: wfu_1g-design-check wfu_1g-design-check-selftest wfu_1g-function wfu_1g-early
+
+wfu_1g-design-check:
+	$(PYTHON_EXE) scripts/speed_grade_design.py --check designs/wfu_1g.json
+
+# the same check must fail on a copy whose core clock is still at 1.111 ns
+wfu_1g-design-check-selftest:
+	mkdir -p $(WFU_1G_BUILD)
+	sed 's/"period_ns": 1.0,/"period_ns": 1.111,/' designs/wfu_1g.json > $(WFU_1G_BUILD)/design_fault.json
+	@if $(PYTHON_EXE) scripts/speed_grade_design.py --check $(WFU_1G_BUILD)/design_fault.json; then \
+	  echo "FAIL the design check passed on a core clock of 1.111 ns"; exit 1; fi
+	@echo "PASS the design check fails on a core clock of 1.111 ns"
+
+wfu_1g-function:
+	$(SIGNOFF) run $(WFU_1G_CONFIG) --only lock,design,bench --out build/signoff/wfu_1g_function
+
+wfu_1g-early: wfu_1g-place
+	$(SIGNOFF) run $(WFU_1G_CONFIG) --early $(WFU_1G_BUILD)/place/placed.def
+
+# the project's checks of the routed speed grade: clock tree with the SRAM pins at both
+# corners, utilization, SLVT share, the scan shift through every chain of the routed netlist,
+# and the routed netlist's equivalence with the RTL, with the base job's settings
+.PHONY: wfu_1g-checks
+wfu_1g-checks: wfu_1g-final
+	$(MAKE) --no-print-directory clock-check utilization-check vt-check $(WFU_1G_VARS)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(WFU_1G_BUILD)/final/final.v SCAN_RUN=scan_final $(WFU_1G_VARS)
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(WFU_1G_BUILD)/final/final.v EQUIV_RUN=equivalence_final \
+	  $(WFU_1G_VARS)
+
+# hand-off views of the speed grade, in build/wfu_1g/views
+.PHONY: views-1g
+views-1g: wfu_1g-views-base
