@@ -23,6 +23,8 @@ WFU_SDC_FUNC  := constraints/wfu_func.sdc
 WFU_SDC_SHIFT := constraints/wfu_shift.sdc
 WFU_BUILD     := build/wfu
 WFU_FLOW_CONFIG := $(FLOW_MK_DIR)/config.mk
+# a speed grade's own settings file and further placement inputs, both empty for the base
+WFU_PLACE_EXTRA :=
 WFU_OWN_CONFIG   = $(filter-out $(abspath $(FLOW_MK_DIR)/config.mk),$(abspath $(WFU_FLOW_CONFIG)))
 WFU_SYNTH_DIR := $(WFU_BUILD)/synth
 WFU_RESULTS   := $(WFU_BUILD)/results/asap7/wfu/base
@@ -99,7 +101,7 @@ floorplan: synth
 
 # global placement, scan stitch, pins, repair and detailed placement
 place: floorplan
-	$(call stale,3_1_place_gp_skip_io.odb,$(FLOW_MK_DIR)/scan_stitch.tcl)
+	$(call stale,3_1_place_gp_skip_io.odb,$(FLOW_MK_DIR)/scan_stitch.tcl $(WFU_PLACE_EXTRA))
 	$(call stale,3_5_place_dp.odb,$(FLOW_MK_DIR)/detail_place.tcl)
 	$(ORFS_MAKE) place
 	mkdir -p $(dir $(WFU_PLACED_DEF))

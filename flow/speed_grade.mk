@@ -1,16 +1,23 @@
 # the 1 GHz speed grade, level wfu_1g: the same RTL, outline and scripts as the base, built into
 # build/wfu_1g with its own constraints and settings. wfu_1g-TARGET makes the base's TARGET there.
 WFU_1G_BUILD := build/wfu_1g
+# the base's pin placement, which the speed grade keeps
+WFU_BASE_PIN_MAP := $(WFU_RESULTS)/3_2_place_iop.tcl
 WFU_1G_VARS   = WFU_BUILD=$(WFU_1G_BUILD) WFU_SDC_FUNC=constraints/wfu_1g_func.sdc \
   WFU_SDC_SHIFT=constraints/wfu_1g_shift.sdc WFU_FLOW_CONFIG=$(FLOW_MK_DIR)/wfu_1g.mk \
-  SIMCHECKS_DIR=$(WFU_1G_BUILD)/simchecks
+  WFU_PLACE_EXTRA="$(FLOW_MK_DIR)/wfu_1g_pins.tcl $(WFU_BASE_PIN_MAP)" SIMCHECKS_DIR=$(WFU_1G_BUILD)/simchecks
 WFU_1G_RESULTS := $(WFU_1G_BUILD)/results/asap7/wfu/base
 
 .PHONY: wfu_1g wfu_1g-probe-base
 wfu_1g: wfu_1g-final
 
-wfu_1g-%:
+# every speed-grade target needs the base placed first, for its pin map
+wfu_1g-%: base-pin-map
 	$(MAKE) --no-print-directory $* $(WFU_1G_VARS)
+
+.PHONY: base-pin-map
+base-pin-map: place
+	@test -s $(WFU_BASE_PIN_MAP) || { echo "the base's pin placement $(WFU_BASE_PIN_MAP) is missing"; exit 1; }
 
 # a routed database timed at one corner against given constraints, failing endpoints by unit:
 # PROBE_ODB, PROBE_SDC, PROBE_CORNER (slow or fast), PROBE_REPORT, and PROBE_NEAR (ps), the slack
@@ -48,7 +55,7 @@ WFU_1G_CONFIG := signoff/wfu_1g.toml
 # CI: the speed grade's design description, its lock, design and bench checks at 1.000 ns, and
 # the early check of its constraints and taps on its placed layout
 .PHONY: wfu_1g-ci wfu_1g-design-check wfu_1g-design-check-selftest wfu_1g-function wfu_1g-early
-wfu_1g-ci: wfu_1g-design-check wfu_1g-design-check-selftest wfu_1g-function wfu_1g-early
+wfu_1g-ci: wfu_1g-design-check wfu_1g-design-check-selftest wfu_1g-function wfu_1g-early wfu_1g-floorplan-compare
 
 wfu_1g-design-check:
 	$(PYTHON_EXE) scripts/speed_grade_design.py --check designs/wfu_1g.json
@@ -64,6 +71,20 @@ wfu_1g-design-check-selftest:
 wfu_1g-function:
 	$(SIGNOFF) run $(WFU_1G_CONFIG) --only lock,design,bench --out build/signoff/wfu_1g_function
 
+# the speed grade's outline, macros, grid and pin map against the base's, placed layouts in CI
+# and routed ones in the checks; the same comparison must fail on the eco revision's pins
+COMPARE_STAGE ?= place
+.PHONY: wfu_1g-floorplan-compare wfu_1g-floorplan-compare-selftest
+wfu_1g-floorplan-compare: wfu_1g-$(COMPARE_STAGE)
+	$(PYTHON_EXE) scripts/compare_floorplan.py $(if $(filter place,$(COMPARE_STAGE)),$(WFU_PLACED_DEF) \
+	  $(WFU_1G_BUILD)/place/placed.def,$(WFU_FINAL_DEF) $(WFU_1G_BUILD)/final/final.def)
+
+wfu_1g-floorplan-compare-selftest: eco-revision
+	@if $(PYTHON_EXE) scripts/compare_floorplan.py $(WFU_FINAL_DEF) $(WFU_ECO_FINAL)/final.def \
+	    > $(WFU_1G_BUILD)/compare_selftest.log; then echo "FAIL the comparison passed on the eco revision's pins"; exit 1; fi
+	@grep -m1 "^FAIL pins" $(WFU_1G_BUILD)/compare_selftest.log || { echo "FAIL no pin was reported"; exit 1; }
+	@echo "PASS the floorplan comparison fails on the eco revision's pins"
+
 wfu_1g-early: wfu_1g-place
 	$(SIGNOFF) run $(WFU_1G_CONFIG) --early $(WFU_1G_BUILD)/place/placed.def
 
@@ -72,6 +93,8 @@ wfu_1g-early: wfu_1g-place
 # and the routed netlist's equivalence with the RTL, with the base job's settings
 .PHONY: wfu_1g-checks
 wfu_1g-checks: wfu_1g-final
+	$(MAKE) --no-print-directory wfu_1g-floorplan-compare COMPARE_STAGE=final
+	$(MAKE) --no-print-directory wfu_1g-floorplan-compare-selftest
 	$(MAKE) --no-print-directory clock-check utilization-check vt-check $(WFU_1G_VARS)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(WFU_1G_BUILD)/final/final.v SCAN_RUN=scan_final $(WFU_1G_VARS)
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(WFU_1G_BUILD)/final/final.v EQUIV_RUN=equivalence_final \

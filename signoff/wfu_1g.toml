@@ -34,6 +34,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# the speed grade keeps the base revision's outline and pin map
+[frozen]
+start = "build/wfu/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the speed grade is the base block re-closed at 1.000 ns from the frozen RTL, on the base's outline and pin map"
+
 [power]
 workload = "test=workload"
 
