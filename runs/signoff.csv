@@ -14,6 +14,21 @@ wfu,setup_slack_ns,0.058455
 wfu,synth_cells,51849
 wfu,timed_endpoints,56335
 wfu,wire_length_um,450736
+wfu_1g,bench_stall_cycles,0
+wfu_1g,bench_window_cycles,285
+wfu_1g,cell_area_um2,8932.6
+wfu_1g,core_area_um2,44421.6
+wfu_1g,die_area_um2,46349.8
+wfu_1g,excepted_endpoints,984
+wfu_1g,exceptions,15
+wfu_1g,hold_slack_ns,0.00924
+wfu_1g,max_delays_ns,28
+wfu_1g,period_ns,1
+wfu_1g,power_mw,78.5484
+wfu_1g,setup_slack_ns,0.027125
+wfu_1g,synth_cells,52736
+wfu_1g,timed_endpoints,56335
+wfu_1g,wire_length_um,446307
 wfu_eco,bench_stall_cycles,0
 wfu_eco,bench_window_cycles,285
 wfu_eco,cell_area_um2,8861.53
