@@ -281,6 +281,41 @@ layers pass, clock tree as in the base (slow 227.1 to 256.4 ps, skew
 cells, 8,862 um²), SLVT 2.5%, and the scan shift through all 17 chains of
 the ECO netlist.
 
+Speed grade
+-----------
+
+``make wfu_1g-checks`` runs the checks of the routed block on the speed
+grade (``build/wfu_1g/final``) with its constraints, and two checks of its
+own:
+
+* ``wfu_1g-floorplan-compare`` (``scripts/compare_floorplan.py``) compares
+  the speed grade's DEF with the base's: die area and rows, the 16 macros'
+  masters, places and orientations, the grid's special nets, and every pin's
+  layer, shape and place (placed or fixed alike). CI runs it on the placed
+  layouts, the checks on the routed ones. ``wfu_1g-floorplan-compare-selftest``
+  runs it on the ECO revision's routed DEF, whose correction pins moved, and
+  passes only if it fails on the pins.
+* ``wfu_1g-design-check`` (``scripts/speed_grade_design.py --check``) holds
+  ``designs/wfu_1g.json`` to ``design.json`` with the speed grade's clock and
+  flow. Its self-test in CI feeds it a copy with the core clock left at
+  1.111 ns and passes only if it fails.
+
+.. code-block:: text
+
+   FAIL pins: 66 of 337 differ from the base, first ['cor_data[0]', 'cor_data[10]', 'cor_data[11]']
+   PASS the floorplan comparison fails on the eco revision's pins
+   FAIL build/wfu_1g/design_fault.json differs from design.json with the speed grade's clock and flow; ...
+   PASS the design check fails on a core clock of 1.111 ns
+
+Results on the layout of run r13: outline, macros, grid and all 337 pins as
+in the base; clock tree at the slow corner 237.5 to 270.6 ps, skew 33.1 ps,
+at the fast corner 136.7 to 159.8 ps, skew 23.2 ps, with the SRAM pins;
+utilization 54.9% (60,845 cells, 8,933 um²); SLVT 3.8%; the scan shift
+through all 17 chains of the routed netlist; and the routed netlist proved
+equal to the RTL with the base job's settings. The floorplan comparison
+found run r11's layout 287 pins away from the base's, and was written for
+that.
+
 Not covered
 -----------
 

@@ -445,8 +445,8 @@ first layout of the speed grade. The plan was then fixed as below.
      - serious
      - The plan reads the matched-flag paths with their cause and the
        lever that takes them (the synthesis at the new period and sizing).
-     - run r11 (``make wfu_1g-probe``): no ``matched`` endpoint within
-       60 ps; sign-off ``slack`` on ``wfu_1g``
+     - run r13 (``make wfu_1g-probe``): worst ``matched`` endpoint
+       +39.0 ps on the flow's extraction; sign-off ``slack`` on ``wfu_1g``
    * - S2
      - Attempts 2 and 3 were not different levers: the LVT scan flops of
        attempt 3 are what attempt 1's repair already does (the base has 154
@@ -459,7 +459,7 @@ first layout of the speed grade. The plan was then fixed as below.
        nearest-lane search and the commit pick, counted by the clock check,
        and scripted sizing and fanout splitting of the matcher's broadcast
        nets with a listed SLVT rule.
-     - not run: attempt 1 met 1.000 ns (run r11)
+     - not run: attempt 1 met 1.000 ns (runs r11 and r13)
    * - S3
      - Hold at the fast corner was put on ``scan_in[16]`` (+7.8 ps) and the
        claim was that setup's faster cells stay off the hold paths. The worst
@@ -469,9 +469,9 @@ first layout of the speed grade. The plan was then fixed as below.
      - moderate
      - The plan states the hold cost of a flop's Vt and repairs shift-path
        hold at the SI pin, off the functional path.
-     - run r11: hold +9.5 ps at the fast corner (``make wfu_1g-probe``);
-       sign-off ``slack`` at FF; ``make wfu_1g-scan-shift`` on the routed
-       netlist
+     - run r13: hold +9.2 ps at FF (sign-off ``slack``), +9.5 ps on the
+       flow's extraction; the scan shift of ``make wfu_1g-checks`` on the
+       routed netlist
    * - S4
      - Leakage was overstated a thousand times (13 mW for a thousand SLVT
        cells, where the Liberty's pW give 13 uW), and the real cost, the
@@ -479,7 +479,8 @@ first layout of the speed grade. The plan was then fixed as below.
        drop were not given.
      - moderate
      - Units corrected; the plan gives the power and IR estimate at 1 GHz.
-     - sign-off ``power`` and ``ir`` on ``wfu_1g`` (run r11)
+     - sign-off ``power`` (78.5 mW) and ``ir`` (1.10%) on ``wfu_1g``,
+       run r13
    * - S5
      - The cycle table understated the overheads on the worst paths: setup
        up to 34.6 ps (not 21), the clock term up to 26.1 ps (not 15), so the
@@ -496,7 +497,7 @@ first layout of the speed grade. The plan was then fixed as below.
      - minor
      - Readings corrected; sizing of the broadcast nets is in lever 3 and
        attempt 3.
-     - run r11 probe: the matcher's worst path at +48.4 ps
+     - run r13 probe: the matcher's worst path at +19.6 ps
    * - S7
      - SRAM input hold at the fast corner (+15.5 ps on the base) was not
        covered, while the plan let the setup repair change clock buffers,
@@ -504,8 +505,8 @@ first layout of the speed grade. The plan was then fixed as below.
      - minor
      - The plan states the SRAM input hold and names the check that covers
        every SRAM input pin.
-     - sign-off ``slack`` hold at FF on ``wfu_1g``; ``make
-       wfu_1g-clock-check`` at both corners with the SRAM pins
+     - sign-off ``slack`` hold at FF on ``wfu_1g`` (run r13); the clock
+       check of ``make wfu_1g-checks`` at both corners with the SRAM pins
    * - S8
      - "Synthesis at the new period changes nothing else" is not true: a
        new netlist means new placement, stitch, tree and routing, so every
@@ -513,4 +514,4 @@ first layout of the speed grade. The plan was then fixed as below.
      - minor
      - Said so; every speed-grade figure in the README comes from the speed
        grade's own runs.
-     - runs r11 and later; README targets table, speed-grade column
+     - runs r11 to r13; README targets table, speed-grade column

@@ -126,6 +126,61 @@ the supply on VDD and 0.92% on VSS in both revisions (runs r07 and r08,
 7.1 mV worst at a boundary bank), fed at its M9 pins. A parent's drop to those pins adds to it, so the
 parent keeps its share within the remaining 1.98% of the 3% limit.
 
+Speed grade at 1 GHz
+--------------------
+
+The speed grade ``wfu_1g`` is the same block, cell ``wfu``, with the base
+revision's pin map, outline, macros and grid, signed off with the core clock
+at 1.000 ns. Its abstract has the base's pins in the base's places. Its
+port budgets are the same shares of the shorter period:
+
+==================  ===============================================
+Interface           Speed grade, core clock 1.000 ns
+==================  ===============================================
+ingest inputs       valid 550 ps after the edge at the latest (55%;
+                    the specification's base budget is 450 ps, 45%)
+``ing_ready``       arrives 400 ps (40%) before the next edge
+``cor_valid``,      arrive 400 ps (40%) before the next edge
+``cor_data``
+``cor_ready``       valid 450 ps (45%) after the edge at the latest
+``core_rst_n``,     450 ps (45%) after the edge; outputs 400 ps (40%)
+scan ports on the
+core clock
+AHB-Lite, ``irq``   1,000 ps (50%) each way in the 2.0 ns fabric
+                    period, as in the base
+==================  ===============================================
+
+The ingest inputs keep +49.4 ps of setup slack at the slow corner at 550 ps
+outside, on the flow's own extraction (run r13), so the aggregator's side
+has no more than 550 ps; the block's worst path is inside it (the commit
+pick, +27.1 ps at sign-off).
+
+==============================  ===========================  ===================
+Core clock at the registers     Slow corner                  Fast corner
+==============================  ===========================  ===================
+mean insertion                  239 ps                       144 ps
+range, registers and SRAM       238 to 271 ps                137 to 160 ps
+clock pins
+skew                            34 ps (33 ps with SRAMs)     23 ps
+==============================  ===========================  ===================
+
+The means and the register skew are the sign-off's figures of run r13, and
+the ranges the routed clock check's on the same layout. A parent that runs
+the speed grade balances its trees to 239 ps at the slow corner, 12 ps later
+than for release 1.0's revisions. Hold at the inputs is held at a minimum
+input delay of 0 ps, as in the base; the thinnest input is ``scan_in[16]``
+into the first flop of chain 16, with +11.6 ps at the fast corner on the
+flow's extraction (run r13).
+
+The speed grade draws 78.5 mW on the workload at the typical corner (run
+r13), of which 69.1 mW is the specification's SRAM estimate, and its static
+drop is 1.10% on VDD and 0.99% on VSS at the M9 pins. A parent's drop to those
+pins adds to it, so the parent keeps its share within the remaining 1.90% of
+the 3% limit for the speed grade.
+
+``make views`` also builds the speed grade's views, the same set as below,
+into ``build/wfu_1g/views/``; their constraints are the speed grade's.
+
 Hand-off views
 --------------
 

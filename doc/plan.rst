@@ -567,3 +567,29 @@ If 1.000 ns is missed after three such attempts, the miss is listed in
 ``signoff/pending`` with its best figures, and the cause of each path that
 stays is written here. An RTL change (for example a pipeline stage in the
 matcher's nearest-lane search) would be a job of its own.
+
+Result
+~~~~~~
+
+Attempt 1 met 1.000 ns; attempts 2 and 3 were not needed. The speed grade
+signs off with +27.1 ps of setup at the slow corner and +9.2 ps of hold at
+the fast corner (run r13), with 3.8% SLVT, insertion of 239 ps and skew of
+34 ps over the registers (33 ps with the SRAM clock pins), and 78.5 mW on
+the workload. What the plan expected and what came:
+
+- The synthesis at 1.000 ns did not build the lowest-index picks as trees:
+  they stay chains, shorter and in LVT, and each gate takes about 40 ps
+  where the base's took 44 to 71 ps. The commit pick (+27.1 ps) and the
+  nearest-lane search are still the worst paths; the matched-flag update,
+  the scheduler's adder and the extract paths have more margin.
+- The repair after the tree changed the Vt of 10,299 cells (the base
+  6,618), and the routed layout has 2,303 SLVT cells (3.8%) and 4,770 LVT
+  (7.8%). Leakage is 2.1 mW of the 78.5 mW.
+- Hold did not get thinner: +9.2 ps at sign-off on a shift path into an SI
+  pin, +11.6 ps at ``scan_in[16]`` on the flow's extraction.
+- The plan missed one hazard: with the base's pin map placed at the
+  floorplan, the stock flow skips the global placement ahead of the pin
+  placer, and the scan chains were stitched on unplaced cells. The pins now
+  go in at the pin placer's step, after that placement and the stitch, and
+  the crossbar band reaches 8 um further down, which cleared the last three
+  overflowing gcell edges (run r12).

@@ -1,3 +1,50 @@
+Release 1.1
+===========
+
+Release 1.1 adds a 1 GHz speed grade to the two revisions of release 1.0.
+All three are rebuilt from this repository and signed off, each against its
+level's limits.
+
+==============  ====================================  ==========================  ==========
+Build           Built by                              Sign-off configuration      Core clock
+==============  ====================================  ==========================  ==========
+base            ``make final``, from the frozen RTL   ``signoff/wfu.toml``        1.111 ns
+ECO             ``make eco-revision``, a script on    ``signoff/wfu_eco.toml``    1.111 ns
+                the base's routed database
+speed grade     ``make wfu_1g``, from the frozen      ``signoff/wfu_1g.toml``     1.000 ns
+                RTL, on the base's outline, macros,
+                grid and pin map
+==============  ====================================  ==========================  ==========
+
+The base and ECO revisions are release 1.0's, unchanged: their inputs are
+the same, and rebuilt after the shared flow files changed for the speed
+grade they gave the same DEF and netlists (run r12). The speed grade is
+closed by implementation alone: synthesis at the new period and the base's
+flow, with its own constraints and two settings of its own (the pin map put
+in at the pin placer's step, and a deeper crossbar band). The speed-grade
+section of :doc:`plan` gives the derivation and the result, and
+:doc:`integration` its port budgets, insertion, skew and IR share.
+
+Release run
+-----------
+
+@RELEASE_RUN@
+
+Listed misses and weaknesses
+----------------------------
+
+No target is missed and the pending list is empty. Release 1.0's weaknesses
+below hold for all three builds. For the speed grade also:
+
+* Its setup margin is +27.1 ps at sign-off, on the commit pick, a chain of
+  OA331 gates that the synthesis kept as a chain at 1.000 ns; the flow's own
+  extraction reads +17.7 ps there.
+* Hold at the fast corner is +9.2 ps, on a shift path into an SI pin.
+* Its global route needed the deeper crossbar band to end without overflow;
+  padding every cell by one site also did, and neither was tried on the base.
+* Its views and its figures through the SRAMs are estimates, as for the base,
+  because the SRAM views are typical only.
+
 Release 1.0
 ===========
 

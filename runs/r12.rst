@@ -53,7 +53,10 @@ is the layout of run r13. Its pins, outline, macros and grid equal the
 base's (``make wfu_1g-floorplan-compare``).
 
 Steps c, d, f, h and i changed the blockage script for the speed grade
-only, through settings that the base does not set. The base and the ECO
+only, through settings that the base does not set. The settings of steps c
+(the band's density) and i (the blockage over the boundary banks) were taken
+out of the script again; the one of step d (the band's reach) stays, and the
+speed grade sets it. The base and the ECO
 revision were built again after the script changed (the stage stamps follow
 its content) and came out the same as before: the DEF and netlists of both
 revisions and the base's synthesized netlist have the hashes that they had

@@ -5,9 +5,10 @@ arrive on a valid/ready ingest port, are cut into overlapping source, sink and c
 matched by four greedy match engines over 16 SRAM banks, and leave as correction records on a
 valid/ready stream in commit order. Control and status sit on an AHB-Lite slave in the fabric
 clock domain. The block is one flat level, `wfu`, in ASAP7, clocked at 1.111 ns (900 MHz) on
-`core_clk` and 2.0 ns on `fab_clk`. It is delivered in two revisions: the base, and an ECO
+`core_clk` and 2.0 ns on `fab_clk`. It is delivered in two revisions, the base and an ECO
 revision that moves the correction stream to the east half of the south edge at tighter port
-budgets.
+budgets, and in a 1 GHz speed grade, `wfu_1g`: the base re-closed at a 1.000 ns core clock from
+the same RTL, outline, macros, grid and pin map.
 
 ![ECO revision floorplan](doc/floorplan_eco.png)
 
@@ -18,49 +19,50 @@ east edge ([doc/floorplan.png](doc/floorplan.png)).
 
 ## Targets and results
 
-Every figure is from release run r09: `make signoff` from a clean checkout of commit 4e1d23a
-with an empty build folder, which rebuilt both revisions, ran the whole sign-off and the
-release bars of `wfu` and `wfu_eco` and the project's checks (marked with their `make` target).
-Its figures equal those of runs r07 (base) and r08 (ECO), recorded in `runs/signoff.csv`;
-excerpts are in `runs/`.
+The base and ECO figures are from release run r09: `make signoff` from a clean checkout of
+commit 4e1d23a with an empty build folder, which rebuilt both revisions, ran the whole sign-off
+and the release bars of `wfu` and `wfu_eco` and the project's checks (marked with their `make`
+target); they equal runs r07 (base) and r08 (ECO). The speed grade's figures are from run r13,
+its whole sign-off with `--record` on commit 28a5aa8, and its checks (`make wfu_1g-checks`,
+`make wfu_1g-floorplan-check`). All are recorded in `runs/signoff.csv`; excerpts are in `runs/`.
 
-| Target | Specification or plan | Base (`wfu`) | ECO (`wfu_eco`) |
-|---|---|---|---|
-| Setup slack, slow corner, `func` | ≥ 0 | +58.5 ps | +58.5 ps |
-| Hold slack, fast corner | ≥ 0 | +7.6 ps | +7.6 ps |
-| Ingest input budget | 500 ps (45%) base, 610 ps (55%) ECO | 611 ps (55%) in the constraints | 611 ps (55%) |
-| Correction output budget | 445 ps (40%) base, 555 ps (50%) ECO | 444 ps (40%) | 555 ps (50%) |
-| `cor_ready` input budget | 500 ps (45%) | 500 ps | 500 ps |
-| AHB-Lite, `irq` budgets | 1,000 ps (50% of 2.0 ns) | 1,000 ps | 1,000 ps |
-| Worst output path at its budget | ≥ 0 | +223.9 ps (`ing_ready`) | +123.0 ps (`cor_valid`) |
-| Core clock insertion, registers | ≤ 350 ps (plan 300) | 228 ps mean | 228 ps mean |
-| Core clock skew, registers | ≤ 80 ps (plan 50) | 30.7 ps | 30.7 ps |
-| Insertion and skew with SRAM clock pins, slow (`make clock-check`) | plan 300 ps, 50 ps | 256.4 ps latest, 29.3 ps | 256.4 ps latest, 29.3 ps |
-| Port register skew, from the mean arrival | ≤ 55.6 ps (5% of the period) | 18.9 ps | 18.9 ps |
-| Clock slew, typical corner | ≤ 60 ps | 26.4 ps | 26.4 ps |
-| Cells after synthesis (`NUM_ENGINES` = 4) | planned 50,000; the limit's setting 100,000 is read as the plan, ×1.5 allowed | 51,849 | 51,849 |
-| Cells after routing (taps, decaps, fillers aside) | | 60,082 (8,855 um²) | 60,134 (8,862 um²) |
-| Starting utilization, cells after the scan swap and macros over the core (`make floorplan-check`) | 53% | 53.2% | 53.2% |
-| Core aspect ratio | 1.6:1 | 266.70 x 166.70 um, 1.60:1 | unchanged |
-| Die area | ≤ 46,350 um² (frozen outline) | 46,350 um² | 46,350 um² |
-| Utilization, routed (`make utilization-check`) | ≤ 60% | 54.7% | 54.7% |
-| SLVT share (`make vt-check`) | ≤ 25% | 2.5% | 2.5% |
-| Signal layers; power layers | M1 to M7; M8 and M9 power only | M2 to M7 routed (M1 in cells); M8, M9 grid only | same |
-| ECO cells added plus resized | ≤ 2,000 | | 52 + 0 |
-| ECO cells moved | ≤ 1% of 60,082 placed (600) | | 0 |
-| ECO clock tree (cells, places, sinks, wires) | untouched | | 0 changes |
-| ECO nets routed again | | | 118 |
-| Longest window (`bench_window_cycles`) | ≤ 1,200 | 285 | 285 |
-| Ingest stall cycles | 0 | 0 | 0 |
-| Power on the workload, typical corner | | 73.5 mW | 73.5 mW |
-| IR drop, VDD and VSS | ≤ 3% | 1.02%, 0.92% | 1.02%, 0.92% |
-| DRC, LVS, routing, grid, electrical | clean | pass | pass |
-| Gate simulation, equivalence, RTL check, crossings | pass | pass | pass |
-| Equivalence with the RTL (`make equivalence`, `make eco-equivalence`) | pass | pass (placed netlist) | pass (routed ECO netlist) |
-| Coverage (lines, branches) | ≥ 90% | 100%, 100% | 100%, 100% |
-| Mutants caught (all, control) | ≥ 85%, ≥ 70% | 96.7%, 90.0% | 96.7%, 90.0% |
-| Assertions over every bench run (`make bench-assertions`, in CI, not in r09) | pass | pass (CI on commit 94f8548) | same RTL |
-| Scan shift through all 17 chains, routed netlist | pass | pass | pass |
+| Target | Specification or plan | Base (`wfu`) | ECO (`wfu_eco`) | 1 GHz (`wfu_1g`) |
+|---|---|---|---|---|
+| Setup slack, slow corner, `func` | ≥ 0 | +58.5 ps | +58.5 ps | +27.1 ps at 1.000 ns |
+| Hold slack, fast corner | ≥ 0 | +7.6 ps | +7.6 ps | +9.2 ps |
+| Ingest input budget | 500 ps (45%) base, 610 ps (55%) ECO | 611 ps (55%) in the constraints | 611 ps (55%) | 550 ps (55%) in the constraints; specification 450 ps (45%) |
+| Correction output budget | 445 ps (40%) base, 555 ps (50%) ECO | 444 ps (40%) | 555 ps (50%) | 400 ps (40%) |
+| `cor_ready` input budget | 500 ps (45%) | 500 ps | 500 ps | 450 ps (45%) |
+| AHB-Lite, `irq` budgets | 1,000 ps (50% of 2.0 ns) | 1,000 ps | 1,000 ps | 1,000 ps |
+| Worst output path at its budget | ≥ 0 | +223.9 ps (`ing_ready`) | +123.0 ps (`cor_valid`) | +191.5 ps (`scan_out[10]`) |
+| Core clock insertion, registers | ≤ 350 ps (plan 300) | 228 ps mean | 228 ps mean | 239 ps mean |
+| Core clock skew, registers | ≤ 80 ps (plan 50) | 30.7 ps | 30.7 ps | 34.4 ps |
+| Insertion and skew with SRAM clock pins, slow (`make clock-check`) | plan 300 ps, 50 ps | 256.4 ps latest, 29.3 ps | 256.4 ps latest, 29.3 ps | 270.6 ps latest, 33.1 ps |
+| Port register skew, from the mean arrival | ≤ 55.6 ps (5% of the period) | 18.9 ps | 18.9 ps | 19.9 ps (limit 50 ps, 5% of 1.000 ns) |
+| Clock slew, typical corner | ≤ 60 ps | 26.4 ps | 26.4 ps | 32.9 ps |
+| Cells after synthesis (`NUM_ENGINES` = 4) | planned 50,000; the limit's setting 100,000 is read as the plan, ×1.5 allowed | 51,849 | 51,849 | 52,736 |
+| Cells after routing (taps, decaps, fillers aside) | | 60,082 (8,855 um²) | 60,134 (8,862 um²) | 60,845 (8,933 um²) |
+| Starting utilization, cells after the scan swap and macros over the core (`make floorplan-check`) | 53% | 53.2% | 53.2% | 53.4% |
+| Core aspect ratio | 1.6:1 | 266.70 x 166.70 um, 1.60:1 | unchanged | unchanged |
+| Die area | ≤ 46,350 um² (frozen outline) | 46,350 um² | 46,350 um² | 46,350 um² |
+| Utilization, routed (`make utilization-check`) | ≤ 60% | 54.7% | 54.7% | 54.9% |
+| SLVT share (`make vt-check`) | ≤ 25% | 2.5% | 2.5% | 3.8% |
+| Signal layers; power layers | M1 to M7; M8 and M9 power only | M2 to M7 routed (M1 in cells); M8, M9 grid only | same | same |
+| ECO cells added plus resized | ≤ 2,000 | | 52 + 0 | |
+| ECO cells moved | ≤ 1% of 60,082 placed (600) | | 0 | |
+| ECO clock tree (cells, places, sinks, wires) | untouched | | 0 changes | |
+| ECO nets routed again | | | 118 | |
+| Longest window (`bench_window_cycles`) | ≤ 1,200 | 285 | 285 | 285 |
+| Ingest stall cycles | 0 | 0 | 0 | 0 |
+| Power on the workload, typical corner | | 73.5 mW | 73.5 mW | 78.5 mW |
+| IR drop, VDD and VSS | ≤ 3% | 1.02%, 0.92% | 1.02%, 0.92% | 1.10%, 0.99% |
+| DRC, LVS, routing, grid, electrical | clean | pass | pass | pass |
+| Gate simulation, equivalence, RTL check, crossings | pass | pass | pass | pass |
+| Equivalence with the RTL (`make equivalence`, `make eco-equivalence`) | pass | pass (placed netlist) | pass (routed ECO netlist) | pass (routed netlist, `make wfu_1g-checks`) |
+| Coverage (lines, branches) | ≥ 90% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants caught (all, control) | ≥ 85%, ≥ 70% | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 90.0% |
+| Assertions over every bench run (`make bench-assertions`, in CI, not in r09) | pass | pass (CI on commit 94f8548) | same RTL | same RTL |
+| Scan shift through all 17 chains, routed netlist | pass | pass | pass | pass |
 
 ## What is closed and what is open
 
@@ -90,19 +92,23 @@ Verilator and Python 3 with the klayout module, and the tools named in
 [tools/README.rst](tools/README.rst), which says which tool runs each step.
 
     make ci              # the test command: function sign-off, layout through placement, checks,
-                         # equivalence, early sign-off, scan shift, reset and assertion simulations
+                         # equivalence, early sign-off, scan shift, reset and assertion simulations,
+                         # and the speed grade's design, bench, early and floorplan checks
     make final           # base revision to GDS (build/wfu/final)
     make eco-revision    # ECO revision on the routed base (build/wfu_eco/final)
-    make views           # hand-off views of both revisions: GDS, LEF, netlist, SPEF, SDC by mode,
+    make wfu_1g          # 1 GHz speed grade to GDS (build/wfu_1g/final); wfu_1g-TARGET makes
+                         # any base target for the speed grade
+    make views           # hand-off views of all three: GDS, LEF, netlist, SPEF, SDC by mode,
                          # Liberty at three corners
-    make signoff         # both revisions, the whole sign-off of both levels, the project's checks,
-                         # then make release, the release bars of both levels
-    make project-checks  # routed checks and their self-tests, ECO pin and layer checks, equivalence
+    make signoff         # all three builds, the whole sign-off of the three levels, the project's
+                         # checks, then make release, the release bars of the three levels
+    make project-checks  # routed checks and their self-tests, ECO pin and layer checks,
+                         # equivalence, and the speed grade's checks (make wfu_1g-checks)
 
 `.ci/run` installs what it needs and runs `make ci`.
 
 ## Documents
 
-The plan (with the ECO revision), the interface specification, the engine and datapath
+The plan (with the ECO revision and the speed grade), the interface specification, the engine and datapath
 descriptions, the register map, integration notes, verification, the project's own checks, the
 design review and the release notes are in `doc/`. Runs are recorded in `runs/`.
