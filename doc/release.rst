@@ -28,7 +28,28 @@ section of :doc:`plan` gives the derivation and the result, and
 Release run
 -----------
 
-@RELEASE_RUN@
+The figures of release 1.1 come from run r14, ``make signoff`` from a clean
+checkout of commit 0f71bcd with an empty build folder. It rebuilt the three
+builds, ran the whole sign-off and the release bars of the three levels and
+the project's checks of the three routed layouts, in 2 h 20 min with a peak
+of 10.9 GB in one process.
+
+=====================  ==================  ==================  ==================
+Run                    ``wfu`` (base)      ``wfu_eco`` (ECO)   ``wfu_1g`` (1 GHz)
+=====================  ==================  ==================  ==================
+whole sign-off         SIGNOFF PASS, 30    SIGNOFF PASS, 31    SIGNOFF PASS, 31
+``--release``          SIGNOFF PASS, 30    SIGNOFF PASS, 31    SIGNOFF PASS, 31
+not applicable         frozen, antenna,    antenna, rebuilt,   antenna, rebuilt,
+                       rebuilt, levels     levels              levels
+project checks         pass                pass                pass
+=====================  ==================  ==================  ==================
+
+The record, faults and lock checks passed in every run. The speed grade's
+figures are those of run r13: setup +27.1 ps at 1.000 ns, hold +9.2 ps,
+78.5 mW on the workload, IR drop 1.10% and 0.99%. The base's and the ECO
+revision's layouts are release 1.0's, and the speed grade's is run r13's,
+file for file (the merged GDS aside, whose date fields differ). The
+hand-off views of all three build with ``make views``.
 
 Listed misses and weaknesses
 ----------------------------

@@ -21,6 +21,7 @@ r10    d58382c  timing [4]      -68.9     -838   +7.5       n/a       n/a    8,8
 r11    2426f4c  GDS, sign-off   +53.0     0      +9.0       0         0      9,004 um²
 r12    28a5aa8  global route    [5]       [5]    [5]        0 to 17   n/a    n/a
 r13    28a5aa8  GDS, sign-off   +27.1     0      +9.2       0         0      8,933 um²
+r14    0f71bcd  release [6]     +27.1     0      +9.2       0         0      8,933 um²
 =====  =======  ==============  ========  =====  =========  ========  =====  ==========
 
 [1] Before the clock tree, with ideal clocks. [2] An earlier netlist of the datapath, with the
@@ -30,7 +31,9 @@ is 8,862 um².
 [4] The routed base of release 1.0 timed at the speed grade's 1.000 ns on the flow's own
 extraction, which reads about 16 ps below the sign-off's. [5] Fourteen global-route trials of
 the speed grade with the base's pin map, on the scripts that became commit 28a5aa8 with
-settings given on make's command line; their figures are in the record.
+settings given on make's command line; their figures are in the record. [6] All three builds
+from a clean checkout, the whole sign-off and the release bars of the three levels; the figures
+are the speed grade's, and the base's and ECO revision's equal run r09's.
 
 Run r08 is the ECO revision (``wfu_eco``) on the routed base of r07.
 Runs r10 to r13 are the 1 GHz speed grade (``wfu_1g``, core clock at 1.000 ns). Run r11's
@@ -38,4 +41,4 @@ pins were the pin placer's own and differ from the base's pin map, so its layout
 delivered; run r13 is the speed grade that is signed off.
 
 Records: :doc:`r03`, :doc:`r05` (with r04), :doc:`r06`, :doc:`r07`, :doc:`r08`, :doc:`r09`,
-:doc:`r11` (with r10), :doc:`r12`, :doc:`r13`.
+:doc:`r11` (with r10), :doc:`r12`, :doc:`r13`, :doc:`r14`.

@@ -15,7 +15,8 @@ the same RTL, outline, macros, grid and pin map.
 The picture shows the ECO revision of commit 4e1d23a (`make floorplan-picture`): the 16 SRAM
 banks with their names, the placed logic cells without routing, the port groups on their edges,
 and the correction pins below the ECO corridor on the south edge, where the base has them on the
-east edge ([doc/floorplan.png](doc/floorplan.png)).
+east edge ([doc/floorplan.png](doc/floorplan.png)). The speed grade has the base's pins, macros and
+grid ([doc/floorplan_1g.png](doc/floorplan_1g.png), run r13).
 
 ## Targets and results
 
@@ -66,24 +67,30 @@ its whole sign-off with `--record` on commit 28a5aa8, and its checks (`make wfu_
 
 ## What is closed and what is open
 
-Release 1.0 is signed off. In run r09 both revisions pass the whole sign-off and the release
-bars with nothing open: `wfu` SIGNOFF PASS with 30 checks (frozen, antenna, rebuilt and levels do
-not apply) and `wfu_eco` SIGNOFF PASS with 31 checks (antenna, rebuilt and levels do not apply).
-`signoff/pending` is empty. The ECO revision keeps the clock tree, the flops, the SRAMs and every
-other cell where they were, adds 52 repeaters, and meets the ECO budgets. The project's own
-checks of both routed layouts pass, and each was seen to fail once on a bad input
-([doc/checks.rst](doc/checks.rst)). Flat timing across a hierarchy does not apply, because `wfu`
-is a single level.
+Release 1.1 is signed off. Release run r14, `make signoff` from a clean checkout of commit
+0f71bcd with an empty build folder, rebuilt all three, ran the whole sign-off of each level, the
+project's checks and the release bars: `wfu` SIGNOFF PASS with 30 checks (frozen, antenna,
+rebuilt and levels do not apply), `wfu_eco` with 31 (antenna, rebuilt and levels do not apply)
+and `wfu_1g` with 31 (antenna, rebuilt and levels do not apply), each also under `--release`.
+`signoff/pending` is empty. The base and ECO layouts of run r14 are those of release 1.0, and its
+speed-grade layout is that of run r13 (the same DEF and netlists).
+
+The speed grade meets 1.000 ns at the slow corner with +27.1 ps and every other target of the
+specification as it stands, from the frozen RTL, on the base's outline, macros, grid and pin
+map. The ECO revision keeps the clock tree, the flops, the SRAMs and every other cell where they
+were, adds 52 repeaters, and meets the ECO budgets. The project's own checks of the three routed
+layouts pass, and each was seen to fail once on a bad input ([doc/checks.rst](doc/checks.rst)).
+Flat timing across a hierarchy does not apply, because `wfu` is a single level.
 
 RTL freeze stands: the RTL is as of commit 4380b7b, and the outline is fixed in
 `flow/config.mk` as die (0, 0) to (271.02, 171.02) and core (2.16, 2.16) to (268.86, 168.86), in
-um. The ECO changed no RTL, constraint or script of the base.
+um. Neither the ECO nor the speed grade changed the RTL; the speed grade has its own
+constraints and settings (`constraints/wfu_1g_*.sdc`, `flow/wfu_1g.mk`).
 
-[doc/release.rst](doc/release.rst) names release 1.0, its two revisions and its listed
-weaknesses. Three
-mutants still count as survivors in the sign-off's mutant check, because its bench sees only the
-ports; the project's assertion run catches two of them when planted, and none of the three
-changes a port.
+[doc/release.rst](doc/release.rst) names releases 1.1 and 1.0, their builds and their listed
+weaknesses. Three mutants still count as survivors in the sign-off's mutant check, because its
+bench sees only the ports; the project's assertion run catches two of them when planted, and
+none of the three changes a port.
 
 ## Use
 
