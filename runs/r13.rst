@@ -58,9 +58,9 @@ The project's checks of the layout (``make wfu_1g-checks``) passed:
    60845 cells 8933 um2, macros 15449 um2, core 266.65 x 166.59 um: utilization 54.9%
    SLVT    2303   3.8%
    SCAN PASS: 17 chains, 1388 cycles a pass at 10.0 ns
-   Verdict: EQUIVALENT (exit 0) ... golden_x: dont_care ... boxes, compared at their pins alone: 16
+   equivalence: proved equal (exit 0), the RTL's x as don't-care, 16 macros compared at their pins
 
-The equivalence job is the base's (``tools/eqcheck_place.yaml``, the same
+The equivalence job is the base's (its job file in ``tools/``, the same
 don't-care for the RTL's x, ``scan_en`` held at 0), on the routed netlist.
 ``make views-1g`` built the speed grade's views in 37 s on the same layout.
 The sign-off output is excerpted in ``r13_signoff.txt``.
