@@ -182,15 +182,66 @@ Address bits   Field
 4 to 0         export index, 0 to 31
 =============  ==============================================
 
-Each bank has an arbiter over the four engines with the rule of the syndrome
-banks, without ingest writes. The first requester after the last engine
-served, in the order 0, 1, 2, 3 and round again, is granted, and engine 0
-comes first after reset. Reads and writes are served alike, so every cycle
-in which an engine requests a bank is an access to it. The granted address,
-write enable and write data are registered at the bank at edge 1, the array
-is accessed at edge 2 and the read data register is loaded at edge 3. The
-read data goes to the engine through the read select without a further
-register, so it is seen on ``boundary_read_valid`` and
+Boundary crossbar
+~~~~~~~~~~~~~~~~~
+
+An engine requests only the bank of its window's patch (``patch[2:1]``), one
+word at a time, and holds each request until ``boundary_request_ready``. Two
+engines can therefore meet on bank ``b`` only while both hold windows of
+patches ``2b`` and ``2b + 1``, possibly of the same patch. A window requests
+the bank in the phases below and in no other.
+
+=========  ================================  ================================================  =======
+Window     Phase                             Requests                                          Words
+=========  ================================  ================================================  =======
+sink,      from the cycle after dispatch,    reads of slot (``seed_first_parity``, right),     0 to 16
+closing    beside the first row requests     one a cycle
+sink       after the last row is extracted   reads of slot (``seed_last_parity``, left), one   0 to 16
+                                             a cycle
+source     record scan, after matching       a write for each crossing edge, at most one       0 to 16
+                                             every second cycle
+=========  ================================  ================================================  =======
+
+A source window is dispatched only after every earlier window of its patch
+has loaded its seeds, so an export never meets a read of the slot it
+overwrites. Four engines that export at once ask for up to two words a
+cycle, and four engines that read seeds for four.
+
+Each bank has an arbiter of its own with the rule of the syndrome banks and
+no ingest writes. In every cycle in which the bank is requested, it grants
+exactly one engine, the first requester in the bank's current order. Reads
+and writes are served alike, so every such cycle is an access. The order
+changes only with a grant.
+
+=======================  ========================
+Last grant of the bank   Order of the next grant
+=======================  ========================
+engine 0                 1, 2, 3, 0
+engine 1                 2, 3, 0, 1
+engine 2                 3, 0, 1, 2
+engine 3, or reset       0, 1, 2, 3
+=======================  ========================
+
+As in the row crossbar, the order is held in six registered order bits per
+bank, one for each pair of engines.
+
+A waiting request is served after at most three grants to other engines,
+which is at most three cycles of waiting. Let the waiting engine stand at
+place ``p`` (0 to 3) of the current order. A grant to an engine at place
+``q < p`` makes that engine the last grant, and the waiting engine then
+stands at place ``p - q - 1``. Because the bank grants in every cycle in
+which it is requested, the place falls by at least one in each cycle of
+waiting and reaches 0 after three cycles at most. ``boundary_request_ready``
+is therefore high at the latest in the fourth cycle of a request, counted
+from the cycle in which ``boundary_request_valid`` rises, or from the cycle
+after the previous grant when the engine keeps it high for its next word.
+The bound is reached when all four engines request one bank and the
+waiting engine stands last.
+
+The granted address, write enable and write data are registered at the bank
+at edge 1, the array is accessed at edge 2 and the read data register is
+loaded at edge 3. The read data goes to the engine through the read select
+without a further register, so it is seen on ``boundary_read_valid`` and
 ``boundary_read_data`` in the cycle after edge 3 and captured by the engine
 at edge 4.
 

@@ -116,8 +116,10 @@ ends a run that is still going after 300 us of simulated time (400 us for
        twelve shapes of 10 to 34 defects packed into a small box; the
        sorted-order shape; two defects on one line with nothing on the lines
        above, for every line and every ``x`` of the upper defect. Each shape
-       is sent to all eight patches, so that every engine decodes it
-     - cycle field of every end record
+       is sent to all eight patches, so that every engine decodes it. Then the
+       boundary contention cases below
+     - cycle field of every end record; in the contention cases, ``ing_ready``
+       never low
    * - ``+test=overflow``
      - 33, 40 and 336 defects in one window, a sink with 16 seeds on each side
        and 32 defects, a closing window with 16 seeds and 26 defects, dense
@@ -184,6 +186,47 @@ ends a run that is still going after 300 us of simulated time (400 us for
    * - ``+test=random +seed=2``
      - the same with one core reset
      - registers after each phase
+
+Boundary contention
+~~~~~~~~~~~~~~~~~~~
+
+The last part of ``worst`` keeps the boundary banks contended for long
+stretches. The sign-off's bench takes at most twelve runs, so these cases are
+played in an existing run instead of a run of their own. Every window in
+them is at the limit. A source window holds 32 defects, all in crossing edges
+to the right of its commit region, and makes 16 exports. A sink or closing
+window holds the 16 seeds and the 16 buffer defects of those crossings.
+
+======================  =========================================================
+Pattern                 Played as
+======================  =========================================================
+``export_burst.txt``    For each boundary bank in turn, streams of 90 rounds in
+                        its two patches are stored with ``CTRL.enable`` low,
+                        which is then set. The four source windows go to the
+                        four engines together and export back to back, and the
+                        four sink and closing windows then read their seeds
+                        together.
+``export_race.txt``     For each bank, streams of 270 rounds in its two patches,
+                        a round of each every three cycles, the second patch 20
+                        rounds behind the first. The sink windows of one patch
+                        read their seeds while the source windows of the other
+                        export.
+``full_exports.txt``    Streams of 135 rounds in all eight patches, in three
+                        bursts of one beat a cycle. The first source windows of
+                        a bank's two patches land on engines 0 and 1, then 0
+                        and 2, then 0 and 3.
+======================  =========================================================
+
+``ing_ready`` must stay high through these cases, and every window must end
+within 1,200 cycles as in any run. The ports do not show the arbitration
+itself, so the contention reached is measured by the assertion run (section
+Internal assertions). ``worst`` prints the largest cycle field of these
+cases (``worst: largest cycle field under boundary bank contention``). It is
+294 in the logs of the sign-off's bench and of ``make bench-assertions``,
+against 562 for the rest of the run. The sign-off's figures come from
+``workload`` and do not move: ``signoff run signoff/wfu.toml --only
+lock,design,bench`` gives ``bench_window_cycles`` 285 and
+``bench_stall_cycles`` 0, as before, with all 12 runs passing.
 
 Scoreboard
 ----------
@@ -383,6 +426,13 @@ writes a log of each run into ``build/simchecks/assertions``.
        model of the order table in the Datapath description, section Row
        crossbar and syndrome banks. No engine is granted a syndrome bank in a
        cycle with an ingest write to it.
+   * - ``boundary_wait``
+     - ``wfu_boundary_xbar``
+     - Outside reset, every grant of every boundary bank and every
+       ``request_ready`` equals that of a reference arbiter, which grants the
+       requester that comes first after the engine served last (Datapath
+       description, section Boundary banks). No request waits more than three
+       cycles with ``request_valid`` high and ``request_ready`` low.
    * - ``matcher_start``
      - ``wfu_matcher``
      - ``start`` comes only while the matcher is inactive.
@@ -400,39 +450,152 @@ eight failures. At the end of a run every checker prints its count of cycles
 and of hits, the cycles in which the condition of its rule held: a table read
 after a pick, an enabled SRAM, a bank requested by two engines or more, a
 matcher start and a matcher with every entry matched and the nearest stage
-empty.
+empty. The boundary checker also prints, for each bank, its contended cycles
+and the cycles among them in which an export and a seed read met, for each
+pair of engines the cycles in which both requested one bank, and its longest
+wait. The target sums these into a table, ``contention.txt``.
 
 A run passes when the simulator exits with 0 and the log holds ``BENCH
 PASS``, no ``BENCH FAIL``, no ``ASSERTION FAIL`` and the closing count of
 every rule. The target fails if a run fails or if the condition of a rule
-held in no run. On the RTL as it stands all 12 runs pass, in about 10 s,
+held in no run. On the RTL as it stands all 12 runs pass, in about 6 s,
 with the counts below.
 
 ===================  ========  =========  =======  ==============================
 Rule                 Checkers  Cycles     Hits     Hits are
 ===================  ========  =========  =======  ==============================
-``pick_in_range``    12        329,162    2,051    reads of the table
-``sram_enable``      192       5,266,592  172,136  enabled SRAM cycles
-``grant_order``      24        657,158    12,754   contended bank cycles, 398 of
-                                                   them on boundary banks
-``matcher_start``    48        404,843    2,054    starts
-``matcher_empty``    48        404,843    2,054    cycles with every entry
+``pick_in_range``    12        354,966    2,323    reads of the table
+``sram_enable``      192       5,679,456  201,456  enabled SRAM cycles
+``grant_order``      24        708,766    16,642   contended bank cycles, 1,778
+                                                   of them on boundary banks
+``boundary_wait``    12        354,383    1,778    contended boundary bank cycles
+``matcher_start``    48        473,393    2,326    starts
+``matcher_empty``    48        473,393    2,326    cycles with every entry
                                                    matched and the nearest stage
                                                    empty
 ===================  ========  =========  =======  ==============================
 
-An assertion in simulation covers the stimulus of these runs, not every
-input sequence. The boundary banks are contended in 398 cycles only, all in
-``overflow``, ``streams`` and ``cor_random``. A fault that put engine 0 ahead
-of engine 2 on boundary bank 1 passed all 12 runs, so the order of the
-boundary crossbar is checked only in the cases that the runs reach.
+The contended cycles of the boundary banks in each run are below, from
+``contention.txt`` of the same ``make bench-assertions``. A cycle counts
+once for its bank, and once for every pair of engines that requested that
+bank in it (columns 0, 1 to 2, 3). The column "write and read" (``wr_rd``)
+counts the contended cycles in which an export and a seed read met. The
+longest wait is in cycles with ``request_valid`` high and ``request_ready``
+low. The runs not listed contend no boundary bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 7 7 9 7 7 7 7 7 7 8
+
+   * - Run
+     - Bank 0
+     - Bank 1
+     - Bank 2
+     - Bank 3
+     - Write and read
+     - 0, 1
+     - 0, 2
+     - 0, 3
+     - 1, 2
+     - 1, 3
+     - 2, 3
+     - Longest wait
+   * - ``worst``
+     - 353
+     - 375
+     - 317
+     - 335
+     - 240
+     - 506
+     - 438
+     - 544
+     - 516
+     - 428
+     - 644
+     - 3
+   * - ``overflow``
+     - 56
+     - 80
+     - 58
+     - 22
+     - 0
+     - 32
+     - 0
+     - 82
+     - 66
+     - 0
+     - 36
+     - 1
+   * - ``streams``
+     - 9
+     - 55
+     - 18
+     - 99
+     - 0
+     - 20
+     - 4
+     - 66
+     - 7
+     - 0
+     - 84
+     - 1
+   * - ``cor_random``
+     - 0
+     - 0
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - 1
+   * - all runs
+     - 418
+     - 510
+     - 393
+     - 457
+     - 241
+     - 558
+     - 442
+     - 692
+     - 589
+     - 428
+     - 765
+     - 3
+   * - before the contention cases
+     - 65
+     - 135
+     - 76
+     - 122
+     - 1
+     - 52
+     - 4
+     - 148
+     - 73
+     - 0
+     - 121
+     - 1
+
+Before the contention cases were added to ``worst``, that run contended no
+boundary bank, so the last row is the sum of the three other runs, 398
+cycles in all. Engines 1 and 3 never met on a boundary bank, no request
+waited more than one cycle, and ``boundary_order_stuck`` (below), planted
+in a copy with the earlier ``worst``, passed all 12 runs with
+``boundary_wait`` bound in. The contention cases now reach every
+pair of engines and the longest wait that the order allows. An assertion in
+simulation still covers the stimulus of these runs, not every input
+sequence.
 
 ``make bench-assertions-selftest`` plants each fault of ``tests/faults`` below
 in a copy of the RTL, makes the same run on it and requires a failure of the
-rule given, reported from an instance of the module given. All six fail as
-required, in about a minute. The first failure line of each is given, from the
-first failing run in the order of section Runs. ``commit_pick_out_of_range``
-is also the sign-off's fault for the bench, and the bench fails on it.
+rule given, reported from an instance of the module given. All seven fail
+as required, in about a minute. The first failure line of each is given,
+from the first failing run in the order of section Runs.
+``commit_pick_out_of_range`` is also the sign-off's fault for the bench, and
+the bench fails on it.
 
 .. list-table::
    :header-rows: 1
@@ -475,6 +638,23 @@ is also the sign-off's fault for the bench, and the bench fails on it.
      - ``matcher_empty: every entry matched and the nearest stage empty, but
        broadcast 0 distance 1 in
        wfu_tb.dut.g_engine[0].u_engine.u_matcher.matcher_assertions``
+   * - ``boundary_order_stuck``
+     - On boundary bank 1 the order bit of engines 0 and 2 is held at 1, so
+       engine 0 goes ahead of engine 2 whatever engine was served last.
+     - 1 of 12, ``worst``
+     - ``boundary_wait: bank 1 granted engines 0001, the reference arbiter
+       gives 0100 (requests 0101, last served 1) in
+       wfu_tb.dut.u_boundary_xbar.boundary_assertions.g_bank[1]``
+
+Unlike ``row_order_stuck``, the fault in ``boundary_order_stuck`` joins two
+engines that are not neighbours in the order, so the order can become
+cyclic. After a grant to engine 0 or 1, with engines 0, 2 and 3 waiting, no
+engine is granted and ``worst`` hangs in its first contention case.
+``grant_order`` fails on the same edges, and the wait bound of
+``boundary_wait`` fails too (``engine 2 has waited 4 cycles for bank 1, more
+than 3``). The bench alone, built in Verilator from the faulty copy, fails
+``worst`` as well (``worst, exports to boundary bank 1: 8 windows still
+expected after 200000 cycles``, then the watchdog).
 
 Unknown values
 --------------
@@ -649,9 +829,13 @@ Not covered
   only through the cycle bound. The surviving mutant of the row crossbar
   remains a weakness of the sign-off's bench, because it moves only the
   cycle field, within its budget. The assertion run checks the grant order
-  of both crossbars and catches that mutant, but only for its stimulus: the
-  boundary banks are contended in 398 cycles, and a fault in the order of
-  boundary bank 1 passed every run.
+  of both crossbars and the wait bound of the boundary banks, and catches
+  that mutant and ``boundary_order_stuck``, but only for its stimulus. The
+  boundary banks are now contended in 1,778 cycles, every pair of engines
+  meets on them and a request waits the full three cycles. The contention in
+  ``worst`` comes from crossings to the right only, so left-side exports and
+  the seed reads at ``t = 31`` meet other engines only in the few contended
+  cycles of the other runs.
 * SRAM chip enables and every other internal signal, which the bench may not
   observe. The surviving mutant of the boundary bank's enable remains a
   weakness of the sign-off's bench, because it changes only the macro pins.

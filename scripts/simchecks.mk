@@ -120,7 +120,7 @@ reset-xcheck-selftest:
 ASSERT_DIR       := $(SIMCHECKS_DIR)/assertions
 ASSERT_RTL        = $(WFU_RTL_FILES)
 ASSERT_FILES     := $(sort $(wildcard tests/assertions/*.sv))
-ASSERT_RULES     := pick_in_range sram_enable grant_order matcher_start matcher_empty
+ASSERT_RULES     := pick_in_range sram_enable grant_order boundary_wait matcher_start matcher_empty
 ASSERT_TIMEOUT_S ?= 120
 BENCH_LIST       := tb/wfu_tb.f
 BENCH_FILES       = $(shell cat $(BENCH_LIST))
@@ -132,6 +132,24 @@ BENCH_RUNS = $(PYTHON_EXE) -c 'import json, re; design = json.load(open("design.
   period = design["clocks"][0]["period_ns"]; \
   [print(re.sub(r"\W+", "_", args.replace("+", " ").strip()), args, f"+period_ns={period}") \
    for args in design["bench"]["plusargs"]]'
+
+# contended cycles of the boundary banks in each run, per bank and per pair of engines, from the
+# closing lines of the boundary checker
+CONTENTION_TABLE = FNR == 1 { run = FILENAME; sub(/.*\//, "", run); sub(/\.log$$/, "", run); runs[++count] = run } \
+  /^CONTENTION bank/ { bank[run, $$3] = $$5; mixed[run] += $$7 } \
+  /^CONTENTION engines/ { pair[run, $$3 $$4] = $$6 } \
+  /^CONTENTION longest_wait/ { longest[run] = $$3 } \
+  END { printf "%-20s %6s %6s %6s %6s %6s %6s %6s %6s %6s %6s %6s %4s\n", "contention", "bank0", "bank1", "bank2", \
+          "bank3", "wr_rd", "e0e1", "e0e2", "e0e3", "e1e2", "e1e3", "e2e3", "wait"; \
+        split("0 1 2 3", banks, " "); split("01 02 03 12 13 23", pairs, " "); \
+        for (i = 1; i <= count; i++) { \
+          run = runs[i]; printf "%-20s", run; \
+          for (b = 1; b <= 4; b++) { printf " %6d", bank[run, banks[b]]; total["b" b] += bank[run, banks[b]] } \
+          printf " %6d", mixed[run]; total["mixed"] += mixed[run]; \
+          for (p = 1; p <= 6; p++) { printf " %6d", pair[run, pairs[p]]; total["p" p] += pair[run, pairs[p]] } \
+          printf " %4d\n", longest[run]; if (longest[run] > total["wait"]) total["wait"] = longest[run] } \
+        printf "%-20s", "total"; for (b = 1; b <= 4; b++) printf " %6d", total["b" b]; printf " %6d", total["mixed"]; \
+        for (p = 1; p <= 6; p++) printf " %6d", total["p" p]; printf " %4d\n", total["wait"] }
 
 # A run passes with exit status 0, BENCH PASS, no BENCH FAIL and no failed assertion, and with
 # the closing count of every rule, which shows that the checkers were bound and the run ended.
@@ -165,6 +183,8 @@ bench-assertions:
 	awk '/^ASSERTION [a-z_]+ cycles/ { rule = $$2; count[rule]++; cycles[rule] += $$4; hits[rule] += $$6 } \
 	  END { for (rule in count) printf "%-14s %4d checkers %10d cycles %8d hits\n", rule, count[rule], cycles[rule], hits[rule] }' \
 	  $(ASSERT_DIR)/*.log | LC_ALL=C sort | tee $(ASSERT_DIR)/counts.txt; \
+	awk '$(CONTENTION_TABLE)' $$(awk -v dir=$(ASSERT_DIR) '{ print dir "/" $$1 ".log" }' $(ASSERT_DIR)/runs.txt) \
+	  | tee $(ASSERT_DIR)/contention.txt; \
 	for rule in $(ASSERT_RULES); do \
 	  awk -v rule=$$rule '$$1 == rule && $$6 > 0 { found = 1 } END { exit !found }' $(ASSERT_DIR)/counts.txt \
 	    || { echo "FAIL bench-assertions: the condition of $$rule never held"; failed=$$((failed + 1)); }; \
@@ -178,7 +198,7 @@ ASSERT_FAULT_DIR := $(SIMCHECKS_DIR)/assertions_faults
 ASSERT_FAULTS    := commit_pick_out_of_range:pick_in_range:dut.u_commit. \
   boundary_enable_stuck:sram_enable:dut.g_boundary[ syndrome_enable_stuck:sram_enable:dut.g_syndrome[ \
   match_read_enable_lost:sram_enable:dut.g_match[ row_order_stuck:grant_order:dut.u_xbar. \
-  matcher_sweep_early:matcher_empty:.u_matcher.
+  matcher_sweep_early:matcher_empty:.u_matcher. boundary_order_stuck:boundary_wait:dut.u_boundary_xbar.
 
 bench-assertions-selftest:
 	@rm -rf $(ASSERT_FAULT_DIR); failed=0; \

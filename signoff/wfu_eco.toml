@@ -131,3 +131,14 @@ reason = "read data held stable while the acknowledge level is up"
 [[fault]]
 patch = "tests/faults/commit_pick_out_of_range.patch"
 fails = "bench"
+
+# planted faults for the assertion run: arbitration order of the boundary and row crossbars
+[[fault]]
+patch = "tests/faults/boundary_order_stuck.patch"
+command = "make bench-assertions"
+says = "ASSERTION FAIL boundary_wait: bank 1"
+
+[[fault]]
+patch = "tests/faults/row_order_stuck.patch"
+command = "make bench-assertions"
+says = "ASSERTION FAIL grant_order: bank 3"
