@@ -4,6 +4,7 @@ include flow/flow.mk
 include flow/revision.mk
 include flow/speed_grade.mk
 include scripts/simchecks.mk
+include scripts/proof.mk
 
 SIGNOFF ?= signoff
 CONFIG  := signoff/wfu.toml
@@ -16,7 +17,7 @@ all: place
 
 # the checks that run on every landing
 ci: signoff-function place flow-check floorplan-check equivalence-ci signoff-early scan-shift reset-xcheck \
-  bench-assertions wfu_1g-ci
+  bench-assertions proof proof-selftest wfu_1g-ci
 
 test: ci
 

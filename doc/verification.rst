@@ -679,7 +679,7 @@ default value can arise is listed with its verdict.
      - Not reached. ``pick_entry`` is 0 or the index of an eligible entry,
        ``picked_entry_q`` loads only with a pick, and the read values are
        taken only at an edge with ``picked_q`` high, which follows a pick.
-       The assertion ``pick_in_range`` holds at all 2,051 such edges of the
+       The assertion ``pick_in_range`` holds at all 2,323 such edges of the
        assertion run. It covers the stimulus of those runs, not every input,
        so the argument above carries the other cases. Before the first reset
        both registers may hold any code, but what is loaded then is never
@@ -712,11 +712,98 @@ default value can arise is listed with its verdict.
        ``kind_d`` takes only the source, sink and closing codes and
        ``sel_kind_q`` is loaded from it in ``PICK`` before every build.
 
+Matcher proof
+-------------
+
+The rule that the matcher never finishes with entries in its broadcast or
+distance stage is proven for every input sequence by a k-induction proof.
+``make proof`` runs it, and ``make proof-selftest`` plants
+``matcher_sweep_early`` in a copy of the RTL and requires the same proof to
+fail. The proof is written in ``tests/formal/wfu_matcher.sby`` with the
+assertions of ``tests/formal/wfu_matcher_props.sv``, which are bound into
+``wfu_engine`` and reach the matcher and the record writer by hierarchical
+names. Both targets write to ``build/proof``.
+
+The unit is ``wfu_engine``, the smallest one that holds the start logic of
+the matcher as well as the matcher. Every engine is built from this module,
+and ``ENGINE_ID`` is not used in its logic, so the result holds for all four.
+The engine contains no memory macro, so nothing is black-boxed. The clock
+gate is read with the cell model of ``sim/`` and the proof runs with
+multiclock on, so the gated clock is modeled as it is built. Every primary
+input of the engine is left free, ``core_clk`` and ``scan_en`` included, and
+no assumption is made. The assertions apply from the first reset edge on,
+through a register of the checker that is set by the reset. Nothing is
+assumed about the state before that edge, and registers without a reset
+keep any value.
+
+``done`` is ``active && pipeline_empty && &matched``. With the broadcast and
+distance terms left out of ``pipeline_empty`` it would differ exactly when
+``active && &matched && !nearest_valid`` holds with ``broadcast_valid`` or
+``distance_valid`` high. The rule ``matcher_empty`` excludes that state.
+``pipeline_empty`` is read only by ``done``, so a design without the two
+terms makes the same transitions from every state that the design reaches
+after a reset and drives the same outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Assertion
+     - Invariant
+   * - ``engine_idle``, ``engine_fetch``, ``engine_match``,
+       ``engine_records``
+     - At most one of ``idle``, ``fetching``, the matcher's ``active``, the
+       record writer's ``scanning`` and ``window_done`` is high.
+   * - ``matcher_start``
+     - ``start`` of the matcher comes only while the matcher is inactive.
+   * - ``sweep_run``
+     - A select with ``sweep_next`` not zero follows a select in the cycle
+       before (``broadcast_valid`` high), so a sweep selects its entries in
+       one unbroken run.
+   * - ``sweep_start``
+     - A select with ``sweep_next`` at zero, the first of a sweep, comes
+       only with the broadcast, distance and nearest stages empty.
+   * - ``matcher_idle``
+     - An inactive matcher has all three stages empty.
+   * - ``broadcast_unmatched``
+     - With the broadcast stage full and the distance stage empty, the
+       nearest stage is empty and the broadcast entry is unmatched.
+   * - ``distance_unmatched``
+     - With the distance stage full and the nearest stage empty, the
+       distance entry is unmatched.
+   * - ``matcher_empty``
+     - ``active && &matched && !nearest_valid`` implies
+       ``!broadcast_valid && !distance_valid``.
+
+``matcher_start`` is the engine's rule that the matcher is started only
+while it is inactive, and ``sweep_run`` and ``sweep_start`` are the sweep
+rule. Both are proven here, not assumed. The other assertions are auxiliary
+invariants that make the set inductive. Without the four engine assertions
+the induction step fails at ``matcher_start``, and ``matcher_empty`` alone
+fails it as well, so none of them can be left out.
+
+The engine is ``smtbmc`` with Yices 2.7.0, pinned in the proof file, and the
+run uses two solver processes (``sby -j 2``). The base case covers 24 steps
+from reset, which are 12 cycles of ``core_clk`` because each step of the
+multiclock model is half a clock period. The induction closes at a depth of
+one step. The proof passes in 6 s and the self-test in 8 s, so both can run
+in CI.
+
+In the self-test the full proof fails in the base case at step 13 on
+``sweep_start``: a new sweep selects entry 0 while the distance stage still
+holds it from the last sweep. The same run with ``matcher_empty`` as the only
+assertion fails at step 17, with every entry matched, the nearest stage empty
+and the distance stage full. Both failures come with a counterexample trace
+from reset.
+
 Mutants
 -------
 
-The whole sign-off runs r07 (base) and r08 (ECO revision) gave the figures
-below, the same in both.
+Run r15 (``signoff run signoff/wfu.toml --only
+lock,design,bench,coverage,mutants`` on commit aa22ed2, after the boundary
+contention cases were added to ``worst``) gave the figures below. They are
+those of the whole sign-off runs r07 (base) and r08 (ECO revision), which
+were made before those cases.
 
 ==============================  ======================================
 Figure                          Value
@@ -728,8 +815,9 @@ Mutants over all modules        29 of 30 caught (bar 26), 1 more set
 Mutants in control logic        18 of 20 caught (bar 14), 2 more
                                 replaced as equivalent and 1 set
                                 aside
-Line and branch coverage        100% and 100%
-Run time of all runs            3.4 s in Verilator
+Line and branch coverage        100% (1,109 lines) and 100% (428
+                                branches)
+Run time of the mutant check    287 s on 6 cores
 ==============================  ======================================
 
 The mutants are drawn as before and the same three survive. The sign-off
@@ -737,48 +825,60 @@ simulates each mutant in a flattened model of the unit, where only the ports
 and the macro pins are left, and the bench may look at neither the macro pins
 nor anything inside the design. None of the three changes an output in a way
 that the specification fixes, so no check of the sign-off's bench can catch
-them, and its mutant check still counts them as survivors. Each stays listed
-as a weakness under Not covered. The assertion run fails on the boundary
-bank and row crossbar mutants when they are planted as faults (section
-Internal assertions). The matcher mutant, planted in every engine, passes all
-12 runs of the assertion run with the same counts as the RTL.
+them, and its mutant check still counts them as survivors. Each is covered
+as the table says: the matcher mutant by a proof that it is equivalent
+(section Matcher proof), the two others by rules of the assertion run, which
+fail when they are planted as faults (section Internal assertions).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 48 22
+   :widths: 28 50 22
 
    * - Mutant
      - Effect
-     - Run that catches it
+     - Covered by
    * - ``wfu_matcher``, engine 2: ``pipeline_empty`` without the broadcast
        and distance stages
-     - None. A sweep selects entries in one unbroken run, and the next sweep
-       starts only when the broadcast and distance stages are empty. Whenever
-       every entry is matched and the nearest stage is empty, the two other
-       stages are therefore empty too, and ``done`` rises in the same cycle.
-       This rests on the engine's rule that the matcher is started only while
-       it is inactive, which the engine keeps because ``match_start`` comes
-       once per window and a new window is taken only after ``window_done``.
-     - None. ``matcher_start`` and ``matcher_empty`` hold in every run, so
-       the runs never reach a state where the mutant differs.
-       ``matcher_sweep_early``, which breaks the rule, is caught.
+     - None. The state in which ``done`` would differ is unreachable after
+       reset for every input sequence (section Matcher proof), so the
+       mutant is equivalent to the RTL and no test can catch it.
+     - ``make proof``, assertion ``matcher_empty``; self-test with
+       ``matcher_sweep_early``
    * - ``wfu_boundary_bank``, bank 2: ``enable_q`` stuck at 1
-     - Only the macro pins change while the bank is idle. The SRAM repeats
-       its last access, which either writes the same word to the same address
-       or reloads the read data register with the same word. The crossbar
-       takes read data only three edges after a grant, so no output changes
-       and only power is lost.
+     - Only the macro pins change. While the bank is idle the SRAM repeats
+       the last access that the bank registered, because the address, write
+       enable and write data registers load only with a request. A repeated
+       write stores the word that the array already holds. A repeated read
+       reloads ``read_data`` with the same word, because a write in between
+       would have replaced the registered access. The crossbar passes
+       ``read_data`` to an engine only under the owner bit, three edges
+       after the grant, and at that edge the register holds the granted
+       read in both designs. The one access the mutant adds that the RTL
+       never makes is the registered one after power-up or after a core
+       reset. It can write a stale word, but the interface specification
+       requires that no memory word is read before it is written, and a
+       sink reads seeds only after the source windows of its own stream
+       have written them. No input sequence therefore changes a port.
      - ``make bench-assertions``, rule ``sram_enable``;
-       ``boundary_enable_stuck``, planted in every bank, fails all 12 runs
-       in bank 2 too
+       ``boundary_enable_stuck`` fails all 12 runs
    * - ``wfu_xbar``, bank 3: order bit of engines 2 and 3 stuck at 0
-     - Only timing changes. On syndrome bank 3, engine 3 goes ahead of
-       engine 2 unless the last grant went to engine 2, so engine 2 can wait
-       for more than three grants to others. No request waits forever,
-       because engines 2 and 3 are neighbours in every order where 2 comes
-       first. In ``worst``, 143 of 392 windows change their cycle field by
-       -14 to +12 cycles, and the largest rises from 562 to 568, within the
-       1,200-cycle budget that the bench checks.
+     - Only timing changes. Engine 3 goes ahead of engine 2 on syndrome
+       bank 3, and after each grant to engine 3 the order puts engines 0
+       and 1 ahead of engine 2 as well. The cycle field of end records moves
+       (by -14 to +12 cycles in ``worst``), and so can the time at which a
+       window releases its segments and the order of records of different
+       patches. The interface specification fixes none of these. The cycle
+       field is a measurement that the reference model does not predict,
+       records of different patches may leave in any order, and only the
+       1,200-cycle budget is required. A window reads at most 15 rows of
+       one bank, so engine 3 can put at most 15 rows of each of its windows
+       ahead of engine 2, each followed by at most two grants to engines 0
+       and 1. By this estimate the mutant adds a few tens of cycles to a
+       window of engine 2, against the 175 cycles between the budget and
+       the largest bound in the Engine description, section Cycle budget
+       (1,025), which no measured window comes near. The estimate is not a
+       proof. No bench derived from the specification can tell the mutant
+       from the RTL, because the only timing rule it gives is the budget.
      - ``make bench-assertions``, rule ``grant_order``;
        ``row_order_stuck`` fails 8 of 12 runs
 
@@ -841,9 +941,13 @@ Not covered
   weakness of the sign-off's bench, because it changes only the macro pins.
   The assertion run checks the enable rule of all sixteen SRAMs and catches
   that mutant.
-* The matcher survivor, which changes no output in any run, so no test can
-  catch it. The assertion run shows that the state where it would differ is
-  not reached in the runs, not that no input reaches it.
+* The matcher survivor, which is equivalent to the RTL, so no test can catch
+  it. The k-induction proof of section Matcher proof shows that no input
+  sequence reaches the state where it would differ.
+* The row crossbar survivor is covered for the stimulus of the assertion
+  runs only. Its effect on a window's cycle count is bounded by an estimate,
+  not by a proof. A k-induction proof of ``grant_order`` on ``wfu_xbar`` would
+  close it for every input sequence and is not written.
 * Internal rules in general, which the assertion run checks for the stimulus
   of the twelve runs only.
 * The number of cycles between a beat and ``ing_ready`` falling, beyond the
