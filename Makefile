@@ -30,11 +30,12 @@ signoff-function:
 signoff-early: $(WFU_PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(WFU_PLACED_DEF)
 
-# release: both revisions and the speed grade from the repository, the whole sign-off of each
-# level, the project's own checks of the three routed layouts, then the release bars of the three
-# levels; a level's whole run and its release run read the same layout
+# release: both revisions and the speed grade from the repository, their hand-off views, which
+# the sign-off compares with the committed ones, the whole sign-off of each level, the project's
+# own checks of the three routed layouts, then the release bars of the three levels; a level's
+# whole run and its release run read the same layout
 SIGNOFF_CORES ?= 8
-signoff: final eco-revision wfu_1g-final
+signoff: final eco-revision wfu_1g-final views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run $(WFU_1G_CONFIG) -j $(SIGNOFF_CORES)

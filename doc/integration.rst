@@ -184,30 +184,86 @@ into ``build/wfu_1g/views/``; their constraints are the speed grade's.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of both routed revisions from the
-repository, into ``build/wfu/views/`` (base) and ``build/wfu_eco/views/``
-(ECO). They are not committed.
+``make views`` builds the hand-off views of the three routed builds from the
+repository, into ``build/wfu/views/`` (base), ``build/wfu_eco/views/`` (ECO)
+and ``build/wfu_1g/views/`` (speed grade). The abstract and the six timing
+views of each build are also copied into ``views/wfu/``, ``views/wfu_eco/``
+and ``views/wfu_1g/``, which are committed. Each copy starts with a comment
+line that names ``make views`` as its generator. The GDS, the netlist and the
+parasitics stay build products.
 
-=====================  ======================================================
-View                   Contents
-=====================  ======================================================
-``wfu.gds``            the merged layout
-``wfu.lef``            abstract: outline, pins, obstructions on the layers
-                       that the block occupies
-``wfu.v``              routed netlist
-``wfu.spef``           parasitics extracted from the routed layout
-``wfu_func.sdc``,      the constraints of each mode without the driving cell
-``wfu_shift.sdc``
-``wfu_slow.lib``,      timing views at the slow (SS), typical (TT) and fast
-``wfu_typical.lib``,   (FF) corners, with the SRAMs' typical-only views in
-``wfu_fast.lib``       each, so arcs through an SRAM are estimates
-=====================  ======================================================
+=======================  ====================================================
+View                     Contents
+=======================  ====================================================
+``wfu.gds``              the merged layout
+``wfu.lef``              abstract: outline, pins, obstructions on the layers
+                         that the block occupies
+``wfu.v``                routed netlist
+``wfu.spef``             parasitics extracted from the routed layout (the
+                         kit has one rule set, so it serves every corner)
+``wfu_func.sdc``,        the constraints of each mode without the driving
+``wfu_shift.sdc``        cell
+``wfu_MODE_CORNER.lib``  timing view of mode ``func`` or ``shift`` at the
+                         ``slow`` (SS), ``typical`` (TT) or ``fast`` (FF)
+                         corner, library ``wfu_MODE_CORNER``
+=======================  ====================================================
 
-Each timing view is written in a session that has only its own corner
-loaded, because with several corners the fast view takes the slow
+Each timing view is written in a session that has only its own mode and
+corner loaded, because with several corners the fast view takes the slow
 clock-to-output and hides hold misses at the parent. The constraints that
 the views are written from leave out ``set_driving_cell``, which a timing
-model would otherwise count into every input arc. The views leave out path
-exceptions given with ``-to`` (the maximum delays and hold false paths
-between the two clocks and from ``fab_rst_n``), so they can be tighter than
-the block is. The timing views are of the functional mode only.
+model would otherwise count into every input arc. The SRAMs have
+typical-only views, so arcs through an SRAM are estimates. Every
+clock-to-output arc is given twice: the group with ``sdf_cond`` holds the
+early times and the other the late ones.
+
+The views hold port checks and arcs counted from the block's clock pins, with
+the block's clock tree inside them. A parent applies the port budgets,
+clock uncertainty and the exceptions below in its own constraints.
+
+=========================================  =======  ==========================================
+Constraint                                 In view  View against the block
+=========================================  =======  ==========================================
+``set_max_delay -ignore_clock_latency``    no       The paths lie inside the block. Port
+between ``core_clk`` and ``fab_clk``                paths that cross (``scan_en`` into fabric
+                                                    registers, ``fab_rst_n`` into the core)
+                                                    keep an ordinary check between the two
+                                                    clocks, which is tighter. Their setup
+                                                    check is written with ideal clocks, see
+                                                    below.
+``set_false_path -hold`` between the       no       tighter: the crossing ports keep a hold
+clocks                                              check
+``set_max_delay -from fab_rst_n -to        no       setup written with ideal clocks (equal
+core_clk``                                          once the parent sets the same bound),
+                                                    hold kept (tighter)
+``set_max_delay -from core_rst_n``         no       setup written with ideal clocks (equal
+                                                    once the parent sets the same bound)
+``set_false_path -hold -from core_rst_n``  yes      equal: no hold check
+``set_case_analysis 1 scan_en`` (shift)    yes      equal: ``scan_en`` has no arcs in the
+                                                    shift views. The other arcs equal the
+                                                    functional ones.
+derates (5% cells and nets)                yes      equal: late tables with the late derate,
+                                                    early tables with the early one
+clock uncertainty                          no       equal when the parent sets the block's
+                                                    uncertainty on the same clocks, looser by
+                                                    it otherwise
+port delays, ``at_mean_arrival``,          no       The budgets belong to the parent's
+``-reference_pin``                                  constraints. The views carry the clock
+                                                    tree, so the parent counts each budget
+                                                    from its own registers' clock arrival,
+                                                    balanced to the block's mean insertion.
+=========================================  =======  ==========================================
+
+The model writer keeps false paths given with ``-from`` alone, case analysis,
+derates and the clocks, and leaves out every maximum delay and multicycle
+path and every exception with ``-to`` or ``-through``. A setup check that the
+constraints bound with ``set_max_delay -ignore_clock_latency`` then came out
+with the capture clock's latency credited, looser than the block by about
+230 ps at the slow corner for both resets and 57 ps for ``scan_en`` into the
+fabric registers. The recipe therefore writes a second model with ideal clocks
+in the same session and takes those three setup checks (``core_rst_n`` and
+``fab_rst_n`` to ``core_clk``, ``scan_en`` to ``fab_clk``) from it. They then
+hold the data path and the register's setup time without latency credit. This
+is exact for a parent that sets the block's maximum delays on these ports,
+and 33 ps tighter for one that times them against ``core_clk`` with the
+block's uncertainty.

@@ -208,31 +208,47 @@ vt-check: $(CHECK_DEF)
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_vt_share.tcl
 
 # hand-off views of a routed revision: GDS, abstract, netlist, parasitics, constraints by mode,
-# and a timing view for each corner, each corner in a session of its own, since with several
+# and a timing view of each mode at each corner, each in a session of its own, since with several
 # corners loaded the fast view takes the slow clock-to-output. The views' constraints leave out
-# the driving cell, which a timing model would otherwise count into every input arc.
-# $(1) database, $(2) GDS, $(3) and $(4) the func and shift constraints, $(5) the views' folder
+# the driving cell, which a timing model would otherwise count into every input arc. The abstract
+# and the timing views are then copied into the repository.
+# $(1) database, $(2) GDS, $(3) and $(4) the func and shift constraints, $(5) the views' folder,
+# $(6) the repository's folder
 define views_recipe
 	rm -rf $(5) && mkdir -p $(5)
 	grep -v '^set_driving_cell' $(3) > $(5)/wfu_func.sdc
 	grep -v '^set_driving_cell' $(4) > $(5)/wfu_shift.sdc
 	cp $(2) $(5)/wfu.gds
-	for corner in slow typical fast; do \
+	for mode in func shift; do for corner in slow typical fast; do \
 	  case $$corner in slow) libs="$(WFU_CELL_LIBS)";; typical) libs="$(WFU_TYPICAL_LIBS)";; fast) libs="$(WFU_FAST_LIBS)";; esac; \
-	  CORNER=$$corner LIBS="$$libs $(WFU_SRAM_LIBS)" ODB=$(1) SDC=$(5)/wfu_func.sdc \
+	  view=$(5)/wfu_$${mode}_$$corner; \
+	  MODE=$$mode CORNER=$$corner LIBS="$$libs $(WFU_SRAM_LIBS)" ODB=$(1) SDC=$(5)/wfu_$$mode.sdc \
 	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEWS=$(5) \
-	    $(OPENROAD_EXE) -exit -no_init -threads 8 $(FLOW_MK_DIR)/views.tcl > $(5)/$$corner.log 2>&1 \
-	    || { tail -20 $(5)/$$corner.log; exit 1; }; \
-	  test -s $(5)/wfu_$$corner.lib || { echo "no timing view for $$corner"; exit 1; }; \
-	done
+	    $(OPENROAD_EXE) -exit -no_init -threads 8 $(FLOW_MK_DIR)/views.tcl > $(5)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(5)/$${mode}_$$corner.log; exit 1; }; \
+	  test -s $$view.lib || { echo "no timing view for $$mode at $$corner"; exit 1; }; \
+	  $(PYTHON_EXE) scripts/handoff_views.py splice $$view.lib $$view.ideal.lib $(VIEWS_IDEAL_CHECKS) \
+	    >> $(5)/$${mode}_$$corner.log || exit 1; \
+	  rm $$view.ideal.lib; \
+	done; done
 	for view in wfu.lef wfu.v wfu.spef wfu.gds wfu_func.sdc wfu_shift.sdc; do \
 	  test -s $(5)/$$view || { echo "missing view $(5)/$$view"; exit 1; }; done
-	ls -l $(5)
+	$(PYTHON_EXE) scripts/handoff_views.py publish $(5) $(6) '$(VIEWS_FORBIDDEN)'
+	ls -l $(5) $(6)
 endef
 
+# Setup checks that the constraints bound with set_max_delay -ignore_clock_latency: the core
+# reset into its synchronizer, the fabric reset into the core's, and scan_en into the fabric
+# registers. The timing model keeps no maximum delay, and would credit the capture latency.
+VIEWS_IDEAL_CHECKS := core_rst_n:core_clk fab_rst_n:core_clk scan_en:fab_clk
+
+# names that no file outside tools/ may carry
+VIEWS_FORBIDDEN = $(subst $(space),|,$(notdir $(SYNTH_EXE) $(OPENROAD_EXE) $(SIM_EXE) $(EQUIV_EXE)))
+
 WFU_VIEWS := $(WFU_BUILD)/views
+WFU_VIEWS_COMMITTED ?= views/wfu
 views-base: final
-	$(call views_recipe,$(WFU_RESULTS)/6_final.odb,$(WFU_FINAL_GDS),$(WFU_SDC_FUNC),$(WFU_SDC_SHIFT),$(WFU_VIEWS))
+	$(call views_recipe,$(WFU_RESULTS)/6_final.odb,$(WFU_FINAL_GDS),$(WFU_SDC_FUNC),$(WFU_SDC_SHIFT),$(WFU_VIEWS),$(WFU_VIEWS_COMMITTED))
 
 # picture of the routed block
 layout-picture: $(WFU_FINAL_DEF)

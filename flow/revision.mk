@@ -60,7 +60,7 @@ eco-pin-check-selftest: final
 
 # hand-off views of the eco revision, and of both
 views-eco: eco-revision
-	$(call views_recipe,$(WFU_ECO_RESULTS)/6_final.odb,$(WFU_ECO_FINAL)/final.gds,$(WFU_ECO_SDC_FUNC),$(WFU_ECO_SDC_SHIFT),build/wfu_eco/views)
+	$(call views_recipe,$(WFU_ECO_RESULTS)/6_final.odb,$(WFU_ECO_FINAL)/final.gds,$(WFU_ECO_SDC_FUNC),$(WFU_ECO_SDC_SHIFT),build/wfu_eco/views,views/wfu_eco)
 
 views: views-base views-eco views-1g
 

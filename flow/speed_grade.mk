@@ -100,6 +100,7 @@ wfu_1g-checks: wfu_1g-final
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(WFU_1G_BUILD)/final/final.v EQUIV_RUN=equivalence_final \
 	  $(WFU_1G_VARS)
 
-# hand-off views of the speed grade, in build/wfu_1g/views
+# hand-off views of the speed grade, in build/wfu_1g/views and views/wfu_1g
 .PHONY: views-1g
-views-1g: wfu_1g-views-base
+views-1g:
+	$(MAKE) --no-print-directory wfu_1g-views-base WFU_VIEWS_COMMITTED=views/wfu_1g

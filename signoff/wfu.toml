@@ -113,3 +113,12 @@ says = "ASSERTION FAIL boundary_wait: bank 1"
 patch = "tests/faults/row_order_stuck.patch"
 command = "make bench-assertions"
 says = "ASSERTION FAIL grant_order: bank 3"
+
+# hand-off views, written by make views
+[[rebuilt]]
+committed = "views/wfu/*.lib"
+built = "build/wfu/views/*.lib"
+
+[[rebuilt]]
+committed = "views/wfu/wfu.lef"
+built = "build/wfu/views/wfu.lef"

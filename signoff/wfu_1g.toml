@@ -120,3 +120,12 @@ says = "ASSERTION FAIL boundary_wait: bank 1"
 patch = "tests/faults/row_order_stuck.patch"
 command = "make bench-assertions"
 says = "ASSERTION FAIL grant_order: bank 3"
+
+# hand-off views, written by make views
+[[rebuilt]]
+committed = "views/wfu_1g/*.lib"
+built = "build/wfu_1g/views/*.lib"
+
+[[rebuilt]]
+committed = "views/wfu_1g/wfu.lef"
+built = "build/wfu_1g/views/wfu.lef"

@@ -142,3 +142,12 @@ says = "ASSERTION FAIL boundary_wait: bank 1"
 patch = "tests/faults/row_order_stuck.patch"
 command = "make bench-assertions"
 says = "ASSERTION FAIL grant_order: bank 3"
+
+# hand-off views, written by make views
+[[rebuilt]]
+committed = "views/wfu_eco/*.lib"
+built = "build/wfu_eco/views/*.lib"
+
+[[rebuilt]]
+committed = "views/wfu_eco/wfu.lef"
+built = "build/wfu_eco/views/wfu.lef"
