@@ -42,7 +42,8 @@ signoff: final eco-revision wfu_1g-final views
 	$(MAKE) --no-print-directory project-checks
 	$(MAKE) --no-print-directory release
 
-project-checks: routed-checks routed-checks-selftest equivalence eco-checks eco-equivalence wfu_1g-checks
+project-checks: routed-checks routed-checks-selftest equivalence eco-checks eco-equivalence wfu_1g-checks \
+  views-correlation views-correlation-selftest
 
 release:
 	$(SIGNOFF) run $(CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/wfu_release

@@ -374,8 +374,9 @@ every input.
      - The chip enable rule of every SRAM is stated in the datapath
        description and asserted on all sixteen SRAMs. The mutant changes
        only the macro pins, which the sign-off's bench may not observe, so
-       its mutant check still counts the mutant.
-     - survives, listed as a weakness
+       its mutant check still counts the mutant. No input sequence makes a
+       port differ (verification description, section Mutants).
+     - survives in the sign-off's count, covered by an assertion
      - ``make bench-assertions``, rule ``sram_enable``; faults
        ``boundary_enable_stuck``, ``syndrome_enable_stuck``,
        ``match_read_enable_lost``
@@ -384,23 +385,29 @@ every input.
        the sign-off's bench passes.
      - The grant order is stated as a table and asserted against a reference
        model on both crossbars. The mutant moves only the cycle field, within
-       the 1,200-cycle budget, so the ports cannot tell it from the RTL. On
-       the boundary crossbar the runs reach few contended cycles, and a
-       planted fault in its order went unseen.
-     - survives, listed as a weakness
-     - ``make bench-assertions``, rule ``grant_order``; fault
-       ``row_order_stuck``
+       the 1,200-cycle budget, so the ports cannot tell it from the RTL. The
+       boundary crossbar's arbitration and wait bound are now stated too,
+       contention cases in ``worst`` reach every pair of engines and the
+       longest wait, and the planted boundary order fault fails.
+     - survives in the sign-off's count, covered by assertions; the wait
+       under the mutant is bounded by an estimate, not a proof
+     - ``make bench-assertions``, rules ``grant_order`` and
+       ``boundary_wait``; faults ``row_order_stuck`` and
+       ``boundary_order_stuck``, also sign-off faults of each level
    * - Surviving mutant: matcher pipeline-empty term
      - ``done`` without the broadcast and distance stages, and every run of
        the sign-off's bench passes.
      - The mutant differs only where a rule is broken, ``start`` only while
        inactive or both stages empty once every entry is matched, and both
        rules hold in every run. ``done`` therefore rises at the same edge,
-       and the ports cannot see the mutant. Planted in every engine, it
-       passes all runs of the assertion run too, so no run catches it.
-     - survives, listed as a weakness
-     - ``make bench-assertions``, rules ``matcher_start`` and
-       ``matcher_empty``; fault ``matcher_sweep_early``
+       and the ports cannot see the mutant. Both rules and the state in
+       which ``done`` would differ are now proven unreachable for every
+       input by k-induction on the engine, so the mutant is equivalent.
+     - closed by proof; still counted as a survivor by the sign-off's
+       mutant check
+     - ``make proof``, ``make proof-selftest`` (fault
+       ``matcher_sweep_early``); ``make bench-assertions``, rules
+       ``matcher_start`` and ``matcher_empty``
    * - Picture hides the floorplan
      - At README size the routed picture shows no macro name, channel, cell
        placement or pin edge.

@@ -219,7 +219,10 @@ early times and the other the late ones.
 
 The views hold port checks and arcs counted from the block's clock pins, with
 the block's clock tree inside them. A parent applies the port budgets,
-clock uncertainty and the exceptions below in its own constraints.
+clock uncertainty, its 5% derates and the exceptions below in its own
+constraints, and times the block with propagated clocks. With ideal clocks
+the timer adds the block's tree a second time from the clock tree path
+groups of the view (about 200 ps at the slow corner).
 
 =========================================  =======  ==========================================
 Constraint                                 In view  View against the block
@@ -242,8 +245,12 @@ core_clk``                                          once the parent sets the sam
 ``set_case_analysis 1 scan_en`` (shift)    yes      equal: ``scan_en`` has no arcs in the
                                                     shift views. The other arcs equal the
                                                     functional ones.
-derates (5% cells and nets)                yes      equal: late tables with the late derate,
-                                                    early tables with the early one
+derates (5% cells and nets)                partly   The check arcs (setup, hold) hold the
+                                                    block's derates. The delay arcs
+                                                    (clock to output, input to output) do
+                                                    not, and are looser by 5% until the
+                                                    parent derates the block's instance as
+                                                    every other cell.
 clock uncertainty                          no       equal when the parent sets the block's
                                                     uncertainty on the same clocks, looser by
                                                     it otherwise
@@ -254,8 +261,9 @@ port delays, ``at_mean_arrival``,          no       The budgets belong to the pa
                                                     balanced to the block's mean insertion.
 =========================================  =======  ==========================================
 
-The model writer keeps false paths given with ``-from`` alone, case analysis,
-derates and the clocks, and leaves out every maximum delay and multicycle
+The model writer keeps false paths given with ``-from`` alone, case analysis
+and the clocks, applies the derates to the check arcs only, and leaves out
+every maximum delay and multicycle
 path and every exception with ``-to`` or ``-through``. A setup check that the
 constraints bound with ``set_max_delay -ignore_clock_latency`` then came out
 with the capture clock's latency credited, looser than the block by about
@@ -267,3 +275,61 @@ hold the data path and the register's setup time without latency credit. This
 is exact for a parent that sets the block's maximum delays on these ports,
 and 33 ps tighter for one that times them against ``core_clk`` with the
 block's uncertainty.
+
+Correlation of the views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-correlation`` times the boundary of each build twice, for both
+modes at the three corners. The block side reads the routed netlist with its
+extracted parasitics and the mode's view constraints. The view side puts the
+timing view into a parent netlist whose ports are the block's, with the
+block's clocks, uncertainty, global derates, loads and exceptions, and with
+each port budget counted from the parent's clock port. A budget that the
+block counts from a reference register's clock arrival is moved by that
+arrival (late for maximum delays, early for minimum ones), as a parent does
+whose registers are balanced to the block's insertion. Both sides report the
+worst setup and hold slack of each port group, and each difference must lie
+within 5 ps. The reset group's setup check is taken from the ideal-clock
+model (above) and may read up to 15 ps tighter. Ports that reach no
+register (the unread bits) and ports held by case analysis are left out on
+both sides. A missing file, a session that stops or a group without a slack
+fails the check.
+
+In shift mode the timer passes no clock edge through a clock gate whose SE
+pin is held at 1, so the registers behind the gates would be untimed on the
+block side. The block side therefore holds the flops' SE pins at the mode's
+value and leaves the gates' SE pins free.
+
+Every group of the 18 runs agreed (``make views-correlation`` on commit
+7c08b23's builds, 10 min on 6 threads). The differences, view minus block
+over all builds, modes and corners, in ps:
+
+=============  ================  ================
+Group          Setup             Hold
+=============  ================  ================
+ingest         -0.40 to -0.14    -1.20 to -0.27
+``ing_ready``  -0.76 to -0.34    -0.16 to 0.00
+correction     -3.71 to 0.00     -0.23 to -0.03
+AHB-Lite       -4.04 to -0.44    -0.61 to -0.06
+``irq``        -0.21 to -0.03    -0.07 to +0.03
+scan           -0.08 to +0.24    -0.15 to +0.12
+resets         -13.00 to +0.04   -0.12 to +0.02
+=============  ================  ================
+
+At most 0.24 ps is the view looser than the block. The slow functional
+figures of the base are below.
+
+=============  ==============  ==============  ==============  ==============
+Group          Setup, block    Setup, view     Hold, block     Hold, view
+=============  ==============  ==============  ==============  ==============
+ingest         114.11          113.77          45.65           44.93
+``ing_ready``  218.50          217.96          312.52          312.42
+correction     161.02          160.64          63.57           63.44
+AHB-Lite       496.68          492.64          31.94           31.38
+``irq``        776.95          776.74          127.12          127.15
+scan           171.46          171.46          6.51            6.49
+resets         310.17          300.18          59.03           58.91
+=============  ==============  ==============  ==============  ==============
+
+``make views-correlation-selftest`` reads the base's fast functional view in
+place of its slow one and must fail on that run.

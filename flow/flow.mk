@@ -250,6 +250,57 @@ WFU_VIEWS_COMMITTED ?= views/wfu
 views-base: final
 	$(call views_recipe,$(WFU_RESULTS)/6_final.odb,$(WFU_FINAL_GDS),$(WFU_SDC_FUNC),$(WFU_SDC_SHIFT),$(WFU_VIEWS),$(WFU_VIEWS_COMMITTED))
 
+# Correlation of the timing views with the routed block. For each build, mode and corner, the
+# worst setup and hold slack of each port group from the view in a parent netlist must agree
+# with the block's own, within the tolerance in ps. The reset group's setup is taken from an
+# ideal-clock model (see the views recipe) and may read up to its own tolerance tighter.
+VIEWS_TOLERANCE_PS       ?= 5
+VIEWS_RESET_TOLERANCE_PS ?= 15
+VIEWS_CORRELATION_LEVELS ?= wfu wfu_eco wfu_1g
+VIEWS_CORRELATION_JOBS   ?= 2
+VIEWS_SELFTEST_SWAP      ?= wfu:func:slow:fast
+
+# one line per run: level, mode, corner, the view's corner; a swap gives a run the wrong view
+views_runs = for level in $(1); do for mode in func shift; do for corner in slow typical fast; do \
+  view=$$corner; test "$$level:$$mode:$$corner" = "$(word 1,$(subst :, ,$(2))):$(word 2,$(subst :, ,$(2))):$(word 3,$(subst :, ,$(2)))" \
+    && view=$(word 4,$(subst :, ,$(2))); echo $$level $$mode $$corner $$view; done; done; done
+
+# $(1) levels, $(2) swap, $(3) folder name under each build
+define views_correlation_recipe
+	@for level in $(1); do test -s build/$$level/views/wfu.v || { echo "FAIL no views of $$level: run make views"; exit 1; }; done
+	@set -o pipefail; $(call views_runs,$(1),$(2)) | xargs -P $(VIEWS_CORRELATION_JOBS) -L 1 sh -c '\
+	  level=$$0 mode=$$1 corner=$$2 view=$$3; run=build/$$level/$(3)/$${mode}_$$corner; \
+	  case $$corner in slow) libs="$(WFU_CELL_LIBS)";; typical) libs="$(WFU_TYPICAL_LIBS)";; fast) libs="$(WFU_FAST_LIBS)";; esac; \
+	  rm -rf $$run && mkdir -p $$run; \
+	  RUN=$$run SIDE=block LIBS="$$libs $(WFU_SRAM_LIBS)" VIEWS=build/$$level/views SDC=build/$$level/views/wfu_$$mode.sdc \
+	    timeout 900 $(STA) -no_init -no_splash -threads 3 -exit scripts/views_correlation.tcl > $$run/block.log 2>&1 \
+	  && RUN=$$run SIDE=view LIBS="$$libs" VIEW_LIB=build/$$level/views/wfu_$${mode}_$$view.lib \
+	    timeout 300 $(STA) -no_init -no_splash -threads 3 -exit scripts/views_correlation.tcl > $$run/view.log 2>&1 \
+	  || echo "FAIL $$level $$mode $$corner: the timing session stopped, see $$run"' | tee build/views_correlation_$(3).log
+	set -o pipefail; $(PYTHON_EXE) scripts/views_correlation.py --tolerance $(VIEWS_TOLERANCE_PS) --reset-tolerance $(VIEWS_RESET_TOLERANCE_PS) \
+	  $$($(call views_runs,$(1),$(2)) | awk '{ print "build/" $$1 "/$(3)/" $$2 "_" $$3 }') | tee build/$(3).txt
+	@! grep -q "^FAIL" build/views_correlation_$(3).log
+endef
+
+STA ?= sta
+
+.PHONY: views-correlation views-correlation-selftest
+views-correlation:
+	$(call views_correlation_recipe,$(VIEWS_CORRELATION_LEVELS),none:none:none:none,correlation)
+
+# the same check with the base's fast functional view read in place of its slow one must fail
+views-correlation-selftest:
+	@if $(MAKE) --no-print-directory views-correlation-swap > build/views_correlation_selftest.log 2>&1; then \
+	  echo "FAIL the correlation passed with the fast view in place of the slow one"; exit 1; fi
+	@grep -m3 "FAIL" build/views_correlation_selftest.log
+	@grep -q "^wfu .*func .*slow .*FAIL" build/views_correlation_selftest.log \
+	  || { echo "FAIL the swapped view was not the one reported"; exit 1; }
+	@echo "PASS the correlation fails with the fast view in place of the slow one"
+
+.PHONY: views-correlation-swap
+views-correlation-swap:
+	$(call views_correlation_recipe,wfu,$(VIEWS_SELFTEST_SWAP),correlation_swap)
+
 # picture of the routed block
 layout-picture: $(WFU_FINAL_DEF)
 	mkdir -p build/flow
