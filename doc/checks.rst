@@ -5,7 +5,8 @@ The project's own checks cover what the sign-off command leaves out. Three
 are simulations: shifting through the scan chains of the stitched netlist,
 the values of the control outputs after reset in four states, and the
 internal assertions over every run of the testbench (see
-:doc:`verification`, section Internal assertions). Three read the routed
+:doc:`verification`, section Internal assertions). A k-induction proof covers
+one rule of the matcher for every input. Three read the routed
 block: clock insertion and skew over every register and SRAM clock
 pin, the utilization of the outline, and the share of SLVT cells. Each is a
 make target, and each passes only on its pass line and exit code 0. A missing
@@ -315,6 +316,42 @@ through all 17 chains of the routed netlist; and the routed netlist proved
 equal to the RTL with the base job's settings. The floorplan comparison
 found run r11's layout 287 pins away from the base's, and was written for
 that.
+
+Matcher proof
+-------------
+
+``make proof`` proves eleven invariants of ``wfu_engine`` by k-induction
+(``tests/formal``), among them the rule that makes the matcher's
+pipeline-empty mutant equivalent (:doc:`verification`, section Matcher
+proof). It passes only on sby's PASS status with exit code 0, passing base
+case and induction, and all eleven assertions present in the built model, so
+a checker that did not bind fails. ``make proof-selftest`` plants
+``matcher_sweep_early`` in a copy of the RTL and passes only if both of its
+tasks fail with a counterexample from reset. Both run in CI, in about 15 s.
+
+.. code-block:: text
+
+   PROOF PASS: 11 assertions proven by k-induction
+   ok   fault: failed assertion wfu_engine.\matcher_props.sweep_start at wfu_matcher_props.sv:43.7-44.88 step 13
+   ok   fault_target: failed assertion wfu_engine.\matcher_props.matcher_empty at wfu_matcher_props.sv:53.7-54.72 step 17
+   PROOF SELFTEST PASS: the planted fault fails the proof
+
+Hand-off views
+--------------
+
+``make views-correlation`` compares each build's timing views with its routed
+block at every corner in both modes (:doc:`integration`, section Correlation
+of the views), and ``make views-correlation-selftest`` reads the base's fast
+functional view in place of its slow one and passes only if that run fails.
+Both run in ``make project-checks``, not in CI, because they need the routed
+builds and take about 14 minutes. The copy step of ``make views`` fails if a
+view lacks its generator line or names a tool.
+
+.. code-block:: text
+
+   PASS views correlation: every group within 5.0 ps in 18 runs
+   wfu      func  slow    ingest          114.11   187.00 +72.89      45.65    95.66 +50.01  FAIL setup and hold
+   PASS the correlation fails with the fast view in place of the slow one
 
 Not covered
 -----------

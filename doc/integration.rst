@@ -300,8 +300,9 @@ pin is held at 1, so the registers behind the gates would be untimed on the
 block side. The block side therefore holds the flops' SE pins at the mode's
 value and leaves the gates' SE pins free.
 
-Every group of the 18 runs agreed (``make views-correlation`` on commit
-7c08b23's builds, 10 min on 6 threads). The differences, view minus block
+Every group of the 18 runs agreed in run r17 (``make views-correlation`` of
+commit e3a84ad on the builds and views of release run r16, 16 min on 6
+threads beside other work). The differences, view minus block
 over all builds, modes and corners, in ps:
 
 =============  ================  ================

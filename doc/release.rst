@@ -1,3 +1,87 @@
+Release 1.2
+===========
+
+Release 1.2 is a maintenance release of the three builds of release 1.1.
+The RTL, the constraints, the flow and the three layouts are unchanged, and
+``make signoff`` rebuilt the base's, the ECO revision's and the speed grade's
+DEF and netlists of release 1.1, file for file. What is new is verification
+and hand-off:
+
+* The boundary crossbar's arbitration, grant order and longest wait (three
+  grants, three cycles) are stated in :doc:`datapath`. The assertion rule
+  ``boundary_wait`` checks every boundary grant against a reference arbiter
+  and the wait bound, and contention cases at the end of the bench run
+  ``worst`` raise the contended boundary cycles from 398 to 1,778, with every
+  pair of engines meeting. The planted boundary grant-order fault, which
+  passed every run of release 1.1, now fails the assertion run and the
+  bench. It and the row crossbar's order fault are faults of each level's
+  sign-off configuration.
+* The matcher's surviving mutant is proven equivalent by a k-induction proof
+  on the engine (``make proof``, in CI). The two other survivors are covered
+  by assertions, and :doc:`verification` gives why no port-level test can
+  catch them.
+* ``make views`` writes timing views of both modes at the three corners for
+  each build and commits them with the abstract under ``views/``. The
+  sign-off's ``rebuilt`` check compares them with those just built. Three
+  setup checks that the writer had credited with the capture latency are
+  now written without it. ``make views-correlation`` holds every port
+  group's slack in the views to the routed block's within 5 ps
+  (:doc:`integration`).
+
+Release run
+-----------
+
+The figures of release 1.2 come from run r16, ``make signoff`` from a clean
+checkout of commit 7c08b23 with an empty build folder. It rebuilt the three
+builds and their views, ran the whole sign-off of the three levels, the
+project's checks and the release bars, in 2 h 26 min with a peak of 11.5 GB in
+one process. The commits after 7c08b23 add the views' correlation check to
+the project's checks and change documents and run records. The correlation
+check and its self-test were run on the views of run r16 (run r17).
+
+=====================  ==================  ==================  ==================
+Run                    ``wfu`` (base)      ``wfu_eco`` (ECO)   ``wfu_1g`` (1 GHz)
+=====================  ==================  ==================  ==================
+whole sign-off         SIGNOFF PASS, 31    SIGNOFF PASS, 32    SIGNOFF PASS, 32
+``--release``          SIGNOFF PASS, 31    SIGNOFF PASS, 32    SIGNOFF PASS, 32
+not applicable         frozen, antenna,    antenna, levels     antenna, levels
+                       levels
+project checks         pass                pass                pass
+=====================  ==================  ==================  ==================
+
+The ``rebuilt`` check now applies and compares the LEF and the six timing
+views of each level (7 of 7). The faults check plants three faults in each
+level, the record check passed, and the figures are those of release 1.1.
+
+Listed misses and weaknesses
+----------------------------
+
+No target is missed and the pending list is empty. The weaknesses of
+release 1.1 below hold, with these changes:
+
+* The matcher's survivor is closed by proof. The boundary enable and row
+  crossbar order survivors still count in the sign-off's mutant check. They
+  are covered by assertions, which judge the stimulus of the bench runs
+  only, and the row crossbar's effect on a window's cycle count is bounded
+  by an estimate, not by a proof.
+* The boundary contention cases use crossings to the right only, so left
+  exports and the seed reads at the end of a sink window meet other engines
+  only in the few contended cycles of the other runs.
+* The bench takes at most twelve runs, so the contention cases are the last
+  part of ``worst`` rather than a run of their own.
+* The views' delay arcs carry no derate and their clock tree path groups
+  add the tree again under ideal clocks, so a parent must derate the block's
+  instance and time it with propagated clocks (:doc:`integration`). The
+  three spliced setup checks read up to 13 ps tighter than the block.
+* In shift mode the timer leaves registers behind a clock gate untimed when
+  ``scan_en`` is held by case analysis, so the correlation check holds the
+  flops' SE pins instead on the block side.
+* The SRAM timing views are typical only, so every figure through an SRAM,
+  in the views too, is an estimate.
+* The views are written from the flow's own extraction, whose single rule
+  set equals the sign-off's. The correlation runs in ``make
+  project-checks``, not in CI, because it needs the routed builds.
+
 Release 1.1
 ===========
 

@@ -22,6 +22,9 @@ r11    2426f4c  GDS, sign-off   +53.0     0      +9.0       0         0      9,0
 r12    28a5aa8  global route    [5]       [5]    [5]        0 to 17   n/a    n/a
 r13    28a5aa8  GDS, sign-off   +27.1     0      +9.2       0         0      8,933 um²
 r14    0f71bcd  release [6]     +27.1     0      +9.2       0         0      8,933 um²
+r15    aa22ed2  function [7]    n/a       n/a    n/a        n/a       n/a    n/a
+r16    7c08b23  release [8]     +27.1     0      +9.2       0         0      8,933 um²
+r17    e3a84ad  views [9]       n/a       n/a    n/a        n/a       n/a    n/a
 =====  =======  ==============  ========  =====  =========  ========  =====  ==========
 
 [1] Before the clock tree, with ideal clocks. [2] An earlier netlist of the datapath, with the
@@ -34,6 +37,9 @@ the speed grade with the base's pin map, on the scripts that became commit 28a5a
 settings given on make's command line; their figures are in the record. [6] All three builds
 from a clean checkout, the whole sign-off and the release bars of the three levels; the figures
 are the speed grade's, and the base's and ECO revision's equal run r09's.
+[7] The function checks with the mutants after the boundary contention cases. [8] As [6], with
+the hand-off views of both modes built first and compared by ``rebuilt``; the layouts equal run
+r14's. [9] The views' correlation with the routed blocks and its self-test, on run r16's builds.
 
 Run r08 is the ECO revision (``wfu_eco``) on the routed base of r07.
 Runs r10 to r13 are the 1 GHz speed grade (``wfu_1g``, core clock at 1.000 ns). Run r11's
@@ -41,4 +47,4 @@ pins were the pin placer's own and differ from the base's pin map, so its layout
 delivered; run r13 is the speed grade that is signed off.
 
 Records: :doc:`r03`, :doc:`r05` (with r04), :doc:`r06`, :doc:`r07`, :doc:`r08`, :doc:`r09`,
-:doc:`r11` (with r10), :doc:`r12`, :doc:`r13`, :doc:`r14`.
+:doc:`r11` (with r10), :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16` (with r17).

@@ -26,6 +26,9 @@ and the release bars of `wfu` and `wfu_eco` and the project's checks (marked wit
 target); they equal runs r07 (base) and r08 (ECO). The speed grade's figures are from run r13,
 its whole sign-off with `--record` on commit 28a5aa8, and its checks (`make wfu_1g-checks`,
 `make wfu_1g-floorplan-check`). All are recorded in `runs/signoff.csv`; excerpts are in `runs/`.
+Release run r16 (commit 7c08b23) rebuilt the same three layouts, file for file, and passed the
+record check on each level, so these figures are release 1.2's as well; the rows on assertions,
+the proof and the views name their own runs.
 
 | Target | Specification or plan | Base (`wfu`) | ECO (`wfu_eco`) | 1 GHz (`wfu_1g`) |
 |---|---|---|---|---|
@@ -62,35 +65,46 @@ its whole sign-off with `--record` on commit 28a5aa8, and its checks (`make wfu_
 | Equivalence with the RTL (`make equivalence`, `make eco-equivalence`) | pass | pass (placed netlist) | pass (routed ECO netlist) | pass (routed netlist, `make wfu_1g-checks`) |
 | Coverage (lines, branches) | ≥ 90% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants caught (all, control) | ≥ 85%, ≥ 70% | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 90.0% |
-| Assertions over every bench run (`make bench-assertions`, in CI, not in r09) | pass | pass (CI on commit 94f8548) | same RTL | same RTL |
+| Assertions over every bench run (`make bench-assertions`, in CI) | pass | pass, 7 rules (CI on commit e3a84ad) | same RTL | same RTL |
+| Matcher rule by k-induction (`make proof`, in CI) | proven | proven (CI on commit e3a84ad) | same RTL | same RTL |
+| Timing views against the routed block, every port group (`make views-correlation`, r17) | within 5 ps | at most 0.24 ps looser, 13.0 ps tighter | same | same |
+| Committed views rebuilt (`rebuilt`, r16) | equal | 7 of 7 | 7 of 7 | 7 of 7 |
 | Scan shift through all 17 chains, routed netlist | pass | pass | pass | pass |
 
 ## What is closed and what is open
 
-Release 1.1 is signed off. Release run r14, `make signoff` from a clean checkout of commit
-0f71bcd with an empty build folder, rebuilt all three, ran the whole sign-off of each level, the
-project's checks and the release bars: `wfu` SIGNOFF PASS with 30 checks (frozen, antenna,
-rebuilt and levels do not apply), `wfu_eco` with 31 (antenna, rebuilt and levels do not apply)
-and `wfu_1g` with 31 (antenna, rebuilt and levels do not apply), each also under `--release`.
-`signoff/pending` is empty. The base and ECO layouts of run r14 are those of release 1.0, and its
-speed-grade layout is that of run r13 (the same DEF and netlists).
+Release 1.2 is signed off. Release run r16, `make signoff` from a clean checkout of commit
+7c08b23 with an empty build folder, rebuilt all three builds and their hand-off views, ran the
+whole sign-off of each level, the project's checks and the release bars: `wfu` SIGNOFF PASS with
+31 checks (frozen, antenna and levels do not apply), `wfu_eco` and `wfu_1g` with 32 (antenna and
+levels do not apply), each also under `--release`. The `rebuilt` check now applies: it compares
+the committed views in `views/` with those just built. The three layouts of run r16 are those of
+release 1.1, file for file (DEF and netlists), so the figures above stand. `signoff/pending` is
+empty.
+
+Release 1.2 adds verification and hand-off, not layout: the boundary crossbar's arbitration is
+stated and asserted with its wait bound, and contention cases reach it; the matcher's surviving
+mutant is proven equivalent by k-induction (`make proof`, in CI); and timing views of both modes
+at three corners are committed for each build and correlate with the routed block within 5 ps in
+every port group (`make views-correlation`, run r17, in `make project-checks`). The CI command
+passed on a clean clone of commit e3a84ad in 12 min 52 s.
 
 The speed grade meets 1.000 ns at the slow corner with +27.1 ps and every other target of the
 specification as it stands, from the frozen RTL, on the base's outline, macros, grid and pin
 map. The ECO revision keeps the clock tree, the flops, the SRAMs and every other cell where they
-were, adds 52 repeaters, and meets the ECO budgets. The project's own checks of the three routed
-layouts pass, and each was seen to fail once on a bad input ([doc/checks.rst](doc/checks.rst)).
-Flat timing across a hierarchy does not apply, because `wfu` is a single level.
+were, adds 52 repeaters, and meets the ECO budgets. The project's own checks pass, and each was
+seen to fail once on a bad input ([doc/checks.rst](doc/checks.rst)). Flat timing across a
+hierarchy does not apply, because `wfu` is a single level.
 
 RTL freeze stands: the RTL is as of commit 4380b7b, and the outline is fixed in
 `flow/config.mk` as die (0, 0) to (271.02, 171.02) and core (2.16, 2.16) to (268.86, 168.86), in
 um. Neither the ECO nor the speed grade changed the RTL; the speed grade has its own
 constraints and settings (`constraints/wfu_1g_*.sdc`, `flow/wfu_1g.mk`).
 
-[doc/release.rst](doc/release.rst) names releases 1.1 and 1.0, their builds and their listed
-weaknesses. Three mutants still count as survivors in the sign-off's mutant check, because its
-bench sees only the ports; the project's assertion run catches two of them when planted, and
-none of the three changes a port.
+Open: two mutants still count as survivors in the sign-off's mutant check (an idle boundary
+SRAM's enable stuck at 1, a row crossbar order bit stuck at 0), because no port can show them;
+assertions cover them for the bench's stimulus only. [doc/release.rst](doc/release.rst) lists
+these and the other weaknesses of releases 1.2, 1.1 and 1.0.
 
 ## Use
 
@@ -100,17 +114,20 @@ Verilator and Python 3 with the klayout module, and the tools named in
 
     make ci              # the test command: function sign-off, layout through placement, checks,
                          # equivalence, early sign-off, scan shift, reset and assertion simulations,
-                         # and the speed grade's design, bench, early and floorplan checks
+                         # the matcher proof, and the speed grade's design, bench, early and
+                         # floorplan checks
     make final           # base revision to GDS (build/wfu/final)
     make eco-revision    # ECO revision on the routed base (build/wfu_eco/final)
     make wfu_1g          # 1 GHz speed grade to GDS (build/wfu_1g/final); wfu_1g-TARGET makes
                          # any base target for the speed grade
     make views           # hand-off views of all three: GDS, LEF, netlist, SPEF, SDC by mode,
-                         # Liberty at three corners
+                         # Liberty of both modes at three corners, copied into views/
     make signoff         # all three builds, the whole sign-off of the three levels, the project's
                          # checks, then make release, the release bars of the three levels
     make project-checks  # routed checks and their self-tests, ECO pin and layer checks,
-                         # equivalence, and the speed grade's checks (make wfu_1g-checks)
+                         # equivalence, the speed grade's checks (make wfu_1g-checks), and the
+                         # views' correlation with the routed blocks and its self-test
+    make proof           # k-induction proof of the matcher's rules (in CI)
 
 `.ci/run` installs what it needs and runs `make ci`.
 
