@@ -593,3 +593,156 @@ the workload. What the plan expected and what came:
   go in at the pin placer's step, after that placement and the stitch, and
   the crossbar band reaches 8 um further down, which cleared the last three
   overflowing gcell edges (run r12).
+
+Compact derivative
+------------------
+
+The compact derivative, level ``wfu_compact``, is the same block in a die of
+at most 38,150 um², because the QEC controller carries eight of these units
+and the base leaves its core about half empty. It keeps the frozen RTL, the
+base constraints, the clocks, the port budgets, the pin sides and every
+other target of the specification. Only the outline changes: 65% starting
+utilization in a core of 1.2:1 to 1.6:1, wider than tall, in place of the
+base's 53% at 1.6:1. No ECO revision is planned for it.
+
+Outline
+~~~~~~~
+
+The base's floorplan check measures the cells after the scan swap and the
+macros at 53.2% of the base core (266.65 x 166.59 um), which is 23,632 um²:
+15,449 um² of macros and 8,183 um² of cells. At 65% that needs a core of
+36,357 um².
+
+The macros set the ratio. Two stacked syndrome banks (168 um) are taller than
+any core of this area in the range, so the eight stay in one row of four
+mirrored pairs, 193.76 um wide. The base's matching-bank stack beside that
+row would need a core 257 um wide, so the matching banks move to the south
+edge beside the boundary banks. The height between the bank row and the
+south banks is then what the crossbar band and the engines get, and it
+shrinks as the ratio grows (about 40 um at 1.2:1, 17 um at 1.6:1). The least
+ratio is taken. It is 1.22:1 rather than 1.20:1, so that the rows' rounding
+keeps it inside the range and the east strip beside the row stays wider than
+15 um.
+
+=======  ============================  ================  ==========
+Outline  Coordinates                   Size              Area
+=======  ============================  ================  ==========
+die      (0, 0) to (214.94, 176.87)    214.94 x 176.87   38,016 um²
+core     (2.16, 2.16) to               210.60 x 172.53   36,336 um²
+         (212.76, 174.69)              639 rows
+=======  ============================  ================  ==========
+
+The die is 82% of the base's, with the base's 2.16 um margin for the pins,
+and 134 um² under the goal.
+
+Macros and regions
+~~~~~~~~~~~~~~~~~~
+
+The base's macro rules stand: banks are mirrored (R0 and MY), never rotated,
+pins face a 15 um channel in each pair, and a macro is flush with the core
+edge or at least 15 um from it and from other macros. The bank row keeps the
+base's 8 um inset below the north edge. That strip carries the north pins'
+wires, the scan ports and the clock root, and the core clock drops into the
+row's channels from it.
+
+==================  ==============================================  ==============================
+Region              Place (core coordinates, um)                    Contents
+==================  ==============================================  ==============================
+bank row            x 2.16 to 195.92, y 82.66 to 166.66             syndrome banks 0 to 7, four
+                                                                    mirrored pairs, flush west
+north strip         y 166.66 to 174.69                              north pins' wires, clock root
+east strip          x 195.92 to 212.76, y 82.66 to 166.66           commit unit's output side,
+                                                                    AHB-Lite slave
+crossbar band       x 50.60 to 147.48, y 66.66 to 82.66, 45%        select trees, read registers
+engines             y 44.16 to 66.66, the full width                engines 0 to 3
+boundary banks      x 17.16 to 80.60, on the south edge             two mirrored pairs, 15 um from
+                                                                    the west edge
+south gap           x 80.60 to 115.88, y 2.16 to 44.16              engine logic
+matching banks      x 115.88 to 212.76, on the south edge           two mirrored pairs, flush east
+ingest              west, y 6 to 75                                 input registers at the pins
+==================  ==============================================  ==============================
+
+The data flows from the ingest registers on the west edge into the bank row,
+from the banks' read pins in the channels down through the crossbar band to
+the engines, from the engines down to the boundary banks (exports and seeds)
+and the matching banks (records), and from the matching banks up through the
+commit unit to the correction pins on the east edge above them. The south
+banks' channels keep 45% density, like the base's boundary channels, because
+the buses of two banks leave each channel upward.
+
+The free area outside the macros is 20,887 um², which the 8,516 um² of placed
+cells of the base (run r18's count by unit) fill to 41%. The engines (3,875
+um²) and the crossbar with the bank wrappers (1,070 um²) are the bulk, and
+they share the 38.5 um between the bank row and the south banks (8,110 um²),
+the south gap and channels (3,960 um²) and the bank channels, so the engine
+strip runs at about 60% where the base's engines had about 45%.
+
+Crossbar routing
+~~~~~~~~~~~~~~~~
+
+The row crossbar carries four 128-bit read buses, 512 bits east to west under
+the bank row, with the select trees of each. Across a 16 um band, M4 gives 333
+tracks and M6 250. The core grid's M6 straps take about 7% of M6, and the via
+stacks under the M5 straps cut about a third of the M4 tracks every 5.4 um,
+so about 450 tracks remain: the band alone cannot hold the buses, as it could
+not in the base, where they spread below it. In the derivative the whole 38.5
+um gives about 1,080 such tracks for the 512 bits and the engines' east-west
+buses to the south banks (a matching bank has 202 signal pins, a boundary
+bank 106), which mostly turn down on M5 and M7 within their engine's width.
+The band keeps the base's 16 um at 45% density, and the speed grade's 24 um
+is the first remedy should global routing overflow under the row.
+
+Pins
+~~~~
+
+The pin sides are the base's. The ingest pins stand on the west edge in bit
+order, south to north (``ing_data[0]`` to ``[127]``, ``ing_patch``,
+``ing_round``, ``ing_last``, ``ing_valid``, ``ing_ready``), 0.48 um apart
+from y = 6.16 um, and the correction pins on the east edge between the
+matching banks and the bank row (``cor_data[0]`` to ``[63]``,
+``cor_valid``, ``cor_ready``), 0.432 um apart from y = 48.16 um, both on
+M4 tracks. M4 carries no strap at either edge. The north pins are placed by
+the pin placer within the base's groups, on M5 away from the straps.
+
+Were the correction stream moved to the south edge, as in the base's ECO
+revision, its pins would go into the south gap (35 um, room for the 66 pins
+at 0.5 um) and its repeaters into the gap's rows below the engine strip,
+where no macro stands.
+
+Power, clock and timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the base's, by pitch and width. The same 73.5 mW (run r07) in 82%
+of the area raises the current per strap by about a fifth, so the static
+drop is expected near 1.25% on VDD against the base's 1.02%, within 3%.
+
+The clock tree is built as in the base from the middle of the north edge.
+The farthest sinks (the south corners) lie about 285 um from the root, against
+about 305 um in the base, so insertion is expected at or below the base's
+256 ps with the SRAM pins and skew near its 30 ps. ``make clock-check``
+measures both at the slow and fast corners.
+
+The crossbar's five-cycle bank-to-engine path gets shorter, not longer,
+because the engines sit right under the band. The commit pick and the
+matcher's nearest-lane search are logic, not wire, and keep the base's
+margin if the engine strip's density leaves their cells together. The risk
+is the matching banks' paths, since engines 0 and 1 reach their banks across
+about 100 um, as in the base.
+
+Checks
+~~~~~~
+
+Each level's own settings give its outline, starting utilization, ratio,
+macro insets, corridor rule, pin order rule and routed-utilization limit.
+The derivative's routed-utilization limit follows the base's rule, 7 points
+over the starting utilization: 72%. The routed cells and macros of the base
+(8,855 + 15,449 um²) already fill 66.9% of the derivative's core.
+
+Attempts
+~~~~~~~~
+
+Each attempt is judged at placement and at global route. Should 38,150 um²
+fail, the next attempt changes the arrangement or the region plan from a
+diagnosis (the band's height, the south banks' order, an engine region), not
+the settings alone. After three such attempts the die-area goal would stay
+open with the smallest outline that closed.
