@@ -33,6 +33,16 @@ export IO_CONSTRAINTS     = $(FLOW_SETTINGS_DIR)/pins.tcl
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 
+# the project's checks of this level (scripts/check_floorplan.tcl, make utilization-check): a
+# core of 1.6:1 (0.02 either way), the bank row and the matching banks' stack 8 um below the
+# north edge and every other macro flush or 15 um clear, the eco corridor on the east half of the
+# south edge (12 um), the pin placer's order, and 60% routed utilization
+WFU_CORE_RATIO   := 1.6
+WFU_MACRO_INSETS := syndrome:each:8 match:stack:8
+WFU_CORRIDOR     := south_east:12
+WFU_PIN_ORDER    :=
+WFU_MAX_UTIL     := 60
+
 # macros
 export MACRO_PLACEMENT_TCL  = $(FLOW_SETTINGS_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SETTINGS_DIR)/blockages.tcl

@@ -6,12 +6,18 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE   ?= python3
 OPENROAD     ?= openroad
 
-# floorplan settings as the stock flow reads them
-WFU_CORE_AREA  := $(shell sed -n 's/^export CORE_AREA *= *//p' $(FLOW_MK_DIR)/config.mk)
-CORE_WIDTH     := $(shell echo "$(WFU_CORE_AREA)" | awk 'NF == 4 { printf "%.3f", $$3 - $$1 }')
-CORE_HEIGHT    := $(shell echo "$(WFU_CORE_AREA)" | awk 'NF == 4 { printf "%.3f", $$4 - $$2 }')
-FLOORPLAN_UTIL := $(shell sed -n 's/^FLOORPLAN_UTIL *:= *//p' $(FLOW_MK_DIR)/config.mk)
-MAX_ROUTING_LAYER ?= $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(FLOW_MK_DIR)/config.mk)
+# a setting of the level's own settings file (WFU_FLOW_CONFIG), as the stock flow reads it
+level_setting = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_MK_DIR)/setting.mk SETTINGS=$(WFU_FLOW_CONFIG) NAME=$(1) print)
+# the level's outline and the rules of its checks, read when a check runs
+WFU_CORE_AREA   = $(call level_setting,CORE_AREA)
+CORE_WIDTH      = $(shell echo "$(WFU_CORE_AREA)" | awk 'NF == 4 { printf "%.3f", $$3 - $$1 }')
+CORE_HEIGHT     = $(shell echo "$(WFU_CORE_AREA)" | awk 'NF == 4 { printf "%.3f", $$4 - $$2 }')
+FLOORPLAN_UTIL  = $(call level_setting,FLOORPLAN_UTIL)
+MAX_ROUTING_LAYER ?= $(call level_setting,MAX_ROUTING_LAYER)
+CORE_RATIO      = $(call level_setting,WFU_CORE_RATIO)
+MACRO_INSETS    = $(call level_setting,WFU_MACRO_INSETS)
+CORRIDOR        = $(call level_setting,WFU_CORRIDOR)
+PIN_ORDER       = $(call level_setting,WFU_PIN_ORDER)
 
 # design: the RTL that design.json lists
 WFU_TOP          := wfu
@@ -23,8 +29,11 @@ WFU_SDC_FUNC  := constraints/wfu_func.sdc
 WFU_SDC_SHIFT := constraints/wfu_shift.sdc
 WFU_BUILD     := build/wfu
 WFU_FLOW_CONFIG := $(FLOW_MK_DIR)/config.mk
-# a speed grade's own settings file and further placement inputs, both empty for the base
+# a speed grade's own settings file and further floorplan and placement inputs, empty for the base
+WFU_FLOORPLAN_EXTRA :=
 WFU_PLACE_EXTRA :=
+# a build whose synthesis a level reuses when the inputs are equal (empty: its own synthesis)
+WFU_SYNTH_FROM :=
 WFU_OWN_CONFIG   = $(filter-out $(abspath $(FLOW_MK_DIR)/config.mk),$(abspath $(WFU_FLOW_CONFIG)))
 WFU_SYNTH_DIR := $(WFU_BUILD)/synth
 WFU_RESULTS   := $(WFU_BUILD)/results/asap7/wfu/base
@@ -82,8 +91,14 @@ $(WFU_STAMPS)/synth: FORCE
 $(WFU_RESULTS)/1_2_yosys.v: $(WFU_STAMPS)/synth
 	@test -n "$(strip $(WFU_RTL_FILES))" || (echo "design.json lists no RTL files"; exit 1)
 	mkdir -p $(WFU_SYNTH_DIR) $(WFU_RESULTS)
-	$(call synth_command,$(WFU_TOP),$(WFU_SDC_FUNC),$(WFU_RTL_FILES),$(WFU_RTL_INCLUDES),$(WFU_SYNTH_DIR)) \
-	  > $(WFU_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(WFU_SYNTH_DIR)/synth.log; exit 1)
+	if [ -n "$(WFU_SYNTH_FROM)" ] && cmp -s $(WFU_STAMPS)/synth $(WFU_SYNTH_FROM)/stamps/synth \
+	    && [ -s $(WFU_SYNTH_FROM)/synth/$(WFU_TOP).v ]; then \
+	  rm -rf $(WFU_SYNTH_DIR) && cp -r $(WFU_SYNTH_FROM)/synth $(WFU_SYNTH_DIR) \
+	  && echo "synthesis of $(WFU_SYNTH_FROM) reused: its RTL, constraints and script are these"; \
+	else \
+	  $(call synth_command,$(WFU_TOP),$(WFU_SDC_FUNC),$(WFU_RTL_FILES),$(WFU_RTL_INCLUDES),$(WFU_SYNTH_DIR)) \
+	    > $(WFU_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(WFU_SYNTH_DIR)/synth.log; exit 1); \
+	fi
 	cat $(WFU_SYNTH_DIR)/summary.txt
 	cp $(WFU_SDC_FUNC) $(WFU_RESULTS)/1_2_yosys.sdc
 	cp $(WFU_SYNTH_DIR)/$(WFU_TOP).v $@
@@ -91,8 +106,8 @@ $(WFU_RESULTS)/1_2_yosys.v: $(WFU_STAMPS)/synth
 
 # floorplan, macros, pins, taps and grid
 floorplan: synth
-	$(call stale,2_1_floorplan.odb,$(FLOW_MK_DIR)/scan_swap.tcl $(FLOW_MK_DIR)/plan.tcl $(FLOW_MK_DIR)/config.mk $(WFU_OWN_CONFIG))
-	$(call stale,2_2_floorplan_macro.odb,$(FLOW_MK_DIR)/blockages.tcl $(FLOW_MK_DIR)/plan.tcl)
+	$(call stale,2_1_floorplan.odb,$(FLOW_MK_DIR)/scan_swap.tcl $(FLOW_MK_DIR)/plan.tcl $(FLOW_MK_DIR)/config.mk $(WFU_OWN_CONFIG) $(WFU_FLOORPLAN_EXTRA))
+	$(call stale,2_2_floorplan_macro.odb,$(FLOW_MK_DIR)/blockages.tcl $(FLOW_MK_DIR)/plan.tcl $(WFU_FLOORPLAN_EXTRA))
 	$(ORFS_MAKE) floorplan
 	mkdir -p $(dir $(WFU_FLOORPLAN_DEF))
 	if [ ! -f $(WFU_FLOORPLAN_DEF) ] || [ $(WFU_RESULTS)/2_floorplan.odb -nt $(WFU_FLOORPLAN_DEF) ]; then \
@@ -170,17 +185,19 @@ flow-check: $(WFU_PLACED_DEF)
 
 # the placed or routed layout that the check reads; the eco revision gives its own
 CHECK_PLACED_DEF ?= $(WFU_PLACED_DEF)
-floorplan-check: $(CHECK_PLACED_DEF) $(WFU_FLOORPLAN_DEF)
-	WFU_LEFS="$(WFU_LEFS)" FLOORPLAN_DEF=$(WFU_FLOORPLAN_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) \
+CHECK_FLOORPLAN_DEF ?= $(WFU_FLOORPLAN_DEF)
+floorplan-check: $(CHECK_PLACED_DEF) $(CHECK_FLOORPLAN_DEF)
+	WFU_LEFS="$(WFU_LEFS)" FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) PLACED_DEF=$(CHECK_PLACED_DEF) \
 	  CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) FLOORPLAN_UTIL=$(FLOORPLAN_UTIL) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) WFU_REVISION=$(or $(WFU_REVISION),base) \
+	  CORE_RATIO="$(CORE_RATIO)" MACRO_INSETS="$(MACRO_INSETS)" CORRIDOR="$(CORRIDOR)" PIN_ORDER="$(PIN_ORDER)" \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # checks of the routed block that the sign-off leaves to the project; the bounds are the plan's
 # targets, and the self-test sets them below the measured figures to see each check fail
 CLOCK_MAX_INSERTION_PS ?= 300
 CLOCK_MAX_SKEW_PS      ?= 50
-MAX_UTIL_PCT           ?= 60
+MAX_UTIL_PCT           ?= $(call level_setting,WFU_MAX_UTIL)
 MAX_SLVT_PCT           ?= 25
 # clock tree: insertion and skew at the slow and fast corners, on extracted parasitics
 # the routed layout that the checks read, and the folder of their logs; the eco revision gives
@@ -198,7 +215,7 @@ clock-check: $(CHECK_DEF)
 	  status=$$?; grep -E "^(corner|macro|register|FAIL|pass|Error)" $(CHECK_DIR)/clock_fast.log; test $$status = 0
 
 # the outline's utilization (cells and macros over the core) may grow 7 points over the
-# floorplan's 53% through the tree, repair and routing
+# level's starting utilization through the tree, repair and routing (WFU_MAX_UTIL)
 utilization-check: $(CHECK_DEF)
 	WFU_LEFS="$(WFU_LEFS)" DEF=$(CHECK_DEF) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) MAX_UTIL=$(MAX_UTIL_PCT) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_utilization.tcl

@@ -1,6 +1,7 @@
 # floorplan and scan targets of the block, with openroad:
 #   FLOORPLAN_DEF (after the scan swap and the grid) and PLACED_DEF, WFU_LEFS,
-#   CORE_WIDTH, CORE_HEIGHT, FLOORPLAN_UTIL and MAX_ROUTING_LAYER from the flow's settings
+#   CORE_WIDTH, CORE_HEIGHT, FLOORPLAN_UTIL, MAX_ROUTING_LAYER, CORE_RATIO, MACRO_INSETS, CORRIDOR
+#   and PIN_ORDER from the level's settings
 set passed 0
 set failed 0
 proc verdict {name problems} {
@@ -37,8 +38,14 @@ if {abs($core_width - $::env(CORE_WIDTH)) > [microns [$site getWidth]]} {
 if {abs($core_height - $::env(CORE_HEIGHT)) > [microns [$site getHeight]]} {
   lappend problems "core is [format %.3f $core_height] um tall, the settings say $::env(CORE_HEIGHT)"
 }
-if {abs($core_width / $core_height - 1.6) > 0.02} {
-  lappend problems "core aspect ratio is [format %.3f [expr {$core_width / $core_height}]], not 1.6"
+# a ratio is met within 0.02; a range lo-hi, as a derivative gives it, is met inside its ends
+set ratio [expr {$core_width / $core_height}]
+if {[regexp {^([0-9.]+)-([0-9.]+)$} $::env(CORE_RATIO) -> ratio_low ratio_high]} {
+  if {$ratio < $ratio_low || $ratio > $ratio_high} {
+    lappend problems "core aspect ratio is [format %.3f $ratio], outside $ratio_low to $ratio_high"
+  }
+} elseif {abs($ratio - $::env(CORE_RATIO)) > 0.02} {
+  lappend problems "core aspect ratio is [format %.3f $ratio], not $::env(CORE_RATIO)"
 }
 if {[$core xMin] <= [$die xMin] || [$core yMin] <= [$die yMin] || [$core xMax] >= [$die xMax] || [$core yMax] >= [$die yMax]} {
   lappend problems "core does not lie inside the die with a margin"
@@ -93,14 +100,23 @@ if {[llength $macros] != 16} { lappend problems "[llength $macros] macros, the p
 verdict "macro orientation" $problems
 
 # keep-outs: a macro is flush with a core edge or 15 um from it, and 15 um from other macros
-# unless the two stand back to back (or stacked); the bank row and matching banks stand 8 um
-# below the north edge; no macro in the eco corridor, which carries a placement blockage
+# unless the two stand back to back (or stacked); the level's insets set some banks (each) or the
+# top of their stack a given distance below the north edge; no macro in the eco corridor, which
+# carries a placement blockage, where the level keeps one
 set channel 15.0
+set bank_names {syndrome "syndrome banks" match "matching banks" boundary "boundary banks"}
+set insets {}
+foreach rule $::env(MACRO_INSETS) {
+  if {![regexp {^(syndrome|match|boundary):(each|stack):([0-9.]+)$} $rule -> kind how inset]} {
+    error "inset rule '$rule' is not KIND:each|stack:UM"
+  }
+  dict set insets $kind [list $how $inset]
+}
 set flush 0.06
 # stacked banks keep two M4 tracks between them for the lowest pin of the upper one
 set stack_gap 0.1
 set problems {}
-set match_north {}
+set stack_north {}
 proc pin_side {inst} { expr {[$inst getOrient] eq "MY" ? "east" : "west"} }
 foreach inst $macros {
   set name [plain_name [$inst getName]]
@@ -110,16 +126,23 @@ foreach inst $macros {
     if {$gap > $flush && $gap < $channel} { lappend problems "$name is [format %.2f $gap] um from the $side core edge" }
   }
   set north [expr {$y1 - [microns [$box yMax]]}]
-  if {[string match g_syndrome* $name]} {
-    if {abs($north - 8.0) > 0.3} { lappend problems "$name is [format %.2f $north] um below the north edge, the plan says 8" }
-  } elseif {[string match g_match* $name]} {
-    lappend match_north $north
+  set kind [expr {[regexp {^g_(syndrome|match|boundary)} $name -> kind] ? $kind : ""}]
+  if {[dict exists $insets $kind]} {
+    lassign [dict get $insets $kind] how inset
+    if {$how eq "each" && abs($north - $inset) > 0.3} {
+      lappend problems "$name is [format %.2f $north] um below the north edge, the plan says [format %g $inset]"
+    }
+    if {$how eq "stack"} { dict lappend stack_north $kind $north }
   } elseif {$north > $flush && $north < $channel} {
     lappend problems "$name is [format %.2f $north] um from the north core edge"
   }
 }
-if {![llength $match_north] || abs([tcl::mathfunc::min {*}$match_north] - 8.0) > 0.3} {
-  lappend problems "the matching banks' stack does not stand 8 um below the north edge"
+dict for {kind rule} $insets {
+  lassign $rule how inset
+  if {$how ne "stack"} continue
+  if {![dict exists $stack_north $kind] || abs([tcl::mathfunc::min {*}[dict get $stack_north $kind]] - $inset) > 0.3} {
+    lappend problems "the [dict get $bank_names $kind]' stack does not stand [format %g $inset] um below the north edge"
+  }
 }
 for {set i 0} {$i < [llength $macros]} {incr i} {
   set first [lindex $macros $i]
@@ -146,21 +169,25 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     }
   }
 }
-set corridor_box [list [expr {($x0 + $x1) / 2}] $y0 $x1 [expr {$y0 + 12.0}]]
-set corridor_found 0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[microns [$box xMin]] <= [lindex $corridor_box 0] + 0.1 && [microns [$box xMax]] >= $x1 - 0.1 &&
-      abs([microns [$box yMin]] - $y0) < 0.1 && ([$blockage isSoft] || [$blockage getMaxDensity] > 0)} {
-    set corridor_found 1
+if {[regexp {^south_east:([0-9.]+)$} $::env(CORRIDOR) -> corridor_height]} {
+  set corridor_box [list [expr {($x0 + $x1) / 2}] $y0 $x1 [expr {$y0 + $corridor_height}]]
+  set corridor_found 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[microns [$box xMin]] <= [lindex $corridor_box 0] + 0.1 && [microns [$box xMax]] >= $x1 - 0.1 &&
+        abs([microns [$box yMin]] - $y0) < 0.1 && ([$blockage isSoft] || [$blockage getMaxDensity] > 0)} {
+      set corridor_found 1
+    }
   }
-}
-if {!$corridor_found} { lappend problems "no partial or soft placement blockage covers the eco corridor" }
-foreach inst $macros {
-  set box [$inst getBBox]
-  if {[microns [$box xMax]] > [lindex $corridor_box 0] && [microns [$box yMin]] < [lindex $corridor_box 3]} {
-    lappend problems "[plain_name [$inst getName]] lies in the eco corridor"
+  if {!$corridor_found} { lappend problems "no partial or soft placement blockage covers the eco corridor" }
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[microns [$box xMax]] > [lindex $corridor_box 0] && [microns [$box yMin]] < [lindex $corridor_box 3]} {
+      lappend problems "[plain_name [$inst getName]] lies in the eco corridor"
+    }
   }
+} elseif {$::env(CORRIDOR) ne "none"} {
+  error "corridor rule '$::env(CORRIDOR)' is neither south_east:HEIGHT nor none"
 }
 verdict "keep-outs" $problems
 
@@ -224,6 +251,35 @@ if {$revision eq "eco"} {
   }
 }
 verdict "pin sides ($revision revision)" $problems
+
+# bit order: where the level asks it of a port group, the bits of each of its buses follow each
+# other along their edge, south to north on the west and east edges, west to east on the others
+if {[llength $::env(PIN_ORDER)]} {
+  set problems {}
+  set buses {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(\w+)\[(\d+)\]$} [$bterm getName] -> bus bit]} continue
+    if {[lsearch -exact $::env(PIN_ORDER) [lindex [split $bus _] 0]] < 0} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {$box eq ""} { lappend problems "[$bterm getName] is unplaced"; continue }
+    set along [expr {[port_side $bterm] in {west east} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
+    dict lappend buses $bus [list $bit $along]
+  }
+  foreach prefix $::env(PIN_ORDER) {
+    if {![llength [dict keys $buses ${prefix}_*]]} { lappend problems "no bus of the group $prefix" }
+  }
+  dict for {bus pins} $buses {
+    set previous ""
+    foreach pin [lsort -integer -index 0 $pins] {
+      lassign $pin bit along
+      if {$previous ne "" && $along <= $previous} {
+        lappend problems "$bus\[$bit\] does not follow $bus\[[expr {$bit - 1}]\] along its edge"
+      }
+      set previous $along
+    }
+  }
+  verdict "pin order ($::env(PIN_ORDER))" $problems
+}
 
 # scan chains: 17 chains from scan_in[i] to scan_out[i], 0 to 15 on core_clk in equal parts and 16 on
 # fab_clk, every scan flop on one chain, no chain ending on a synchronizer's first stage
