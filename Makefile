@@ -3,6 +3,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/revision.mk
 include flow/speed_grade.mk
+include flow/compact.mk
 include scripts/simchecks.mk
 include scripts/proof.mk
 
@@ -17,7 +18,7 @@ all: place
 
 # the checks that run on every landing
 ci: signoff-function place flow-check floorplan-check equivalence-ci signoff-early scan-shift reset-xcheck \
-  bench-assertions proof proof-selftest wfu_1g-ci
+  bench-assertions proof proof-selftest wfu_1g-ci wfu_compact-ci
 
 test: ci
 
@@ -30,25 +31,27 @@ signoff-function:
 signoff-early: $(WFU_PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(WFU_PLACED_DEF)
 
-# release: both revisions and the speed grade from the repository, their hand-off views, which
-# the sign-off compares with the committed ones, the whole sign-off of each level, the project's
-# own checks of the three routed layouts, then the release bars of the three levels; a level's
-# whole run and its release run read the same layout
+# release: both revisions, the speed grade and the compact derivative from the repository, their
+# hand-off views, which the sign-off compares with the committed ones, the whole sign-off of each
+# level, the project's own checks of the four routed layouts, then the release bars of the four
+# levels; a level's whole run and its release run read the same layout
 SIGNOFF_CORES ?= 8
-signoff: final eco-revision wfu_1g-final views
+signoff: final eco-revision wfu_1g-final wfu_compact-final views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run $(WFU_1G_CONFIG) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(WFU_COMPACT_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory project-checks
 	$(MAKE) --no-print-directory release
 
 project-checks: routed-checks routed-checks-selftest equivalence eco-checks eco-equivalence wfu_1g-checks \
-  views-correlation views-correlation-selftest
+  wfu_compact-checks views-correlation views-correlation-selftest
 
 release:
 	$(SIGNOFF) run $(CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/wfu_release
 	$(SIGNOFF) run $(ECO_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/wfu_eco_release
 	$(SIGNOFF) run $(WFU_1G_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/wfu_1g_release
+	$(SIGNOFF) run $(WFU_COMPACT_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/wfu_compact_release
 
 # the project's own checks of the routed block
 routed-checks: clock-check utilization-check vt-check

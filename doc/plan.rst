@@ -640,26 +640,28 @@ Macros and regions
 
 The base's macro rules stand: banks are mirrored (R0 and MY), never rotated,
 pins face a 15 um channel in each pair, and a macro is flush with the core
-edge or at least 15 um from it and from other macros. The bank row keeps the
-base's 8 um inset below the north edge. That strip carries the north pins'
-wires, the scan ports and the clock root, and the core clock drops into the
-row's channels from it.
+edge or at least 15 um from it and from other macros. Unlike the base, the
+bank row is flush with the north edge and the boundary banks with the west
+edge. The base's 8 um strip above the row and 15 um column beside the
+boundary banks cost 2,310 um², and with them the engines overflowed their
+strip (see Attempts). The north pins now lie over the bank row and reach it
+on M5, which the banks leave free, and the core clock drops into the row's
+channels the same way.
 
 ==================  ==============================================  ==============================
 Region              Place (core coordinates, um)                    Contents
 ==================  ==============================================  ==============================
-bank row            x 2.16 to 195.92, y 82.66 to 166.66             syndrome banks 0 to 7, four
-                                                                    mirrored pairs, flush west
-north strip         y 166.66 to 174.69                              north pins' wires, clock root
-east strip          x 195.92 to 212.76, y 82.66 to 166.66           commit unit's output side,
+bank row            x 2.16 to 195.92, y 90.67 to 174.67             syndrome banks 0 to 7, four
+                                                                    mirrored pairs, flush north
+                                                                    and west
+east strip          x 195.92 to 212.76, y 90.67 to 174.69           commit unit's output side,
                                                                     AHB-Lite slave
-crossbar band       x 50.60 to 147.48, y 66.66 to 82.66, 45%        select trees, read registers
-engines             y 44.16 to 66.66, the full width                engines 0 to 3
-boundary banks      x 17.16 to 80.60, on the south edge             two mirrored pairs, 15 um from
-                                                                    the west edge
-south gap           x 80.60 to 115.88, y 2.16 to 44.16              engine logic
+crossbar band       x 50.60 to 147.48, y 74.67 to 90.67, 45%        select trees, read registers
+engines             y 44.16 to 74.67, the full width                engines 0 to 3
+boundary banks      x 2.16 to 65.60, on the south edge              two mirrored pairs, flush west
+south gap           x 65.60 to 115.88, y 2.16 to 44.16              engine logic
 matching banks      x 115.88 to 212.76, on the south edge           two mirrored pairs, flush east
-ingest              west, y 6 to 75                                 input registers at the pins
+ingest              west, y 48 to 83                                input registers at the pins
 ==================  ==============================================  ==============================
 
 The data flows from the ingest registers on the west edge into the bank row,
@@ -670,12 +672,11 @@ commit unit to the correction pins on the east edge above them. The south
 banks' channels keep 45% density, like the base's boundary channels, because
 the buses of two banks leave each channel upward.
 
-The free area outside the macros is 20,887 um², which the 8,516 um² of placed
-cells of the base (run r18's count by unit) fill to 41%. The engines (3,875
-um²) and the crossbar with the bank wrappers (1,070 um²) are the bulk, and
-they share the 38.5 um between the bank row and the south banks (8,110 um²),
-the south gap and channels (3,960 um²) and the bank channels, so the engine
-strip runs at about 60% where the base's engines had about 45%.
+The free area outside the macros is 20,887 um², which the 8,516 um² of the
+base's placed cells fill to 41%. The engines (3,875 um²) and the crossbar
+with the bank wrappers (1,070 um²) are the bulk. They share the 46.5 um
+between the bank row and the south banks (9,800 um²), the south gap (2,110
+um²), the south channels and the bank channels.
 
 Crossbar routing
 ~~~~~~~~~~~~~~~~
@@ -691,17 +692,20 @@ buses to the south banks (a matching bank has 202 signal pins, a boundary
 bank 106), which mostly turn down on M5 and M7 within their engine's width.
 The band keeps the base's 16 um at 45% density, and the speed grade's 24 um
 is the first remedy should global routing overflow under the row.
+With the row flush north, the 46.5 um between the row and the south banks
+give about 1,300 tracks.
 
 Pins
 ~~~~
 
 The pin sides are the base's. The ingest pins stand on the west edge in bit
 order, south to north (``ing_data[0]`` to ``[127]``, ``ing_patch``,
-``ing_round``, ``ing_last``, ``ing_valid``, ``ing_ready``), 0.48 um apart
-from y = 6.16 um, and the correction pins on the east edge between the
-matching banks and the bank row (``cor_data[0]`` to ``[63]``,
-``cor_valid``, ``cor_ready``), 0.432 um apart from y = 48.16 um, both on
-M4 tracks. M4 carries no strap at either edge. The north pins are placed by
+``ing_round``, ``ing_last``, ``ing_valid``, ``ing_ready``), between the
+boundary banks and the bank row, 0.24 um apart from y = 48.16 um. The
+correction pins stand on the east edge between the matching banks and the
+bank row (``cor_data[0]`` to ``[63]``, ``cor_valid``, ``cor_ready``),
+0.576 um apart from y = 48.16 um. Both are on M4 tracks, five and twelve
+tracks apart. M4 carries no strap at either edge. The north pins are placed by
 the pin placer within the base's groups, on M5 away from the straps.
 
 Were the correction stream moved to the south edge, as in the base's ECO
@@ -717,8 +721,8 @@ of the area raises the current per strap by about a fifth, so the static
 drop is expected near 1.25% on VDD against the base's 1.02%, within 3%.
 
 The clock tree is built as in the base from the middle of the north edge.
-The farthest sinks (the south corners) lie about 285 um from the root, against
-about 305 um in the base, so insertion is expected at or below the base's
+The farthest sinks (the south corners) lie about 285 um from the root,
+against about 305 um in the base, so insertion is expected at or below the base's
 256 ps with the SRAM pins and skew near its 30 ps. ``make clock-check``
 measures both at the slow and fast corners.
 
@@ -734,6 +738,9 @@ Checks
 
 Each level's own settings give its outline, starting utilization, ratio,
 macro insets, corridor rule, pin order rule and routed-utilization limit.
+For the derivative these are the outline above, 65%, 1.2 to 1.6, no inset
+(every macro flush or 15 um clear), no corridor, and bit order for the
+ingest and correction buses.
 The derivative's routed-utilization limit follows the base's rule, 7 points
 over the starting utilization: 72%. The routed cells and macros of the base
 (8,855 + 15,449 um²) already fill 66.9% of the derivative's core.
@@ -746,3 +753,20 @@ fail, the next attempt changes the arrangement or the region plan from a
 diagnosis (the band's height, the south banks' order, an engine region), not
 the settings alone. After three such attempts the die-area goal would stay
 open with the smallest outline that closed.
+
+Attempt 1 kept the base's 8 um strip above the bank row and its 15 um
+column west of the boundary banks, which left 38.5 um between the row and
+the south banks. Global routing overflowed by one track on one or two edges
+in each of three runs (r18 to r20), each time in a different place: at the
+corner of the south gap and the engine strip, at the back of boundary bank
+3, and twice in the north strip, on engine 0's and engine 1's matcher nets.
+The 10 um placement bins showed the cause. The engine strip, the bank
+channels and the north strip all stood at the placement density (60 to 66%),
+so the engines had spilled over the row into the channels and the strip
+above it, while the south-west corner stayed empty. A lower placement
+density (r19) and a blockage at the first hot spot (r20) only moved the
+overflow. Attempt 2 (run r21) gave the engines the strip and column back:
+the row flush north and the boundary banks flush west, 8 um more height and
+a south gap 15 um wider. Global routing then had no overflow (tightest area
+91%), with +35.4 ps of setup at the slow corner and +10.0 ps of hold at the
+fast one, and a wirelength 2% under attempt 1's.

@@ -273,7 +273,7 @@ views-base: final
 # ideal-clock model (see the views recipe) and may read up to its own tolerance tighter.
 VIEWS_TOLERANCE_PS       ?= 5
 VIEWS_RESET_TOLERANCE_PS ?= 15
-VIEWS_CORRELATION_LEVELS ?= wfu wfu_eco wfu_1g
+VIEWS_CORRELATION_LEVELS ?= wfu wfu_eco wfu_1g wfu_compact
 VIEWS_CORRELATION_JOBS   ?= 2
 VIEWS_SELFTEST_SWAP      ?= wfu:func:slow:fast
 

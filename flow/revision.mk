@@ -62,7 +62,7 @@ eco-pin-check-selftest: final
 views-eco: eco-revision
 	$(call views_recipe,$(WFU_ECO_RESULTS)/6_final.odb,$(WFU_ECO_FINAL)/final.gds,$(WFU_ECO_SDC_FUNC),$(WFU_ECO_SDC_SHIFT),build/wfu_eco/views,views/wfu_eco)
 
-views: views-base views-eco views-1g
+views: views-base views-eco views-1g views-compact
 
 # the routing-layer part of the same check must fail on a copy of the eco DEF with one signal
 # wire moved from M7 to M8
