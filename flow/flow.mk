@@ -18,6 +18,7 @@ CORE_RATIO      = $(call level_setting,WFU_CORE_RATIO)
 MACRO_INSETS    = $(call level_setting,WFU_MACRO_INSETS)
 CORRIDOR        = $(call level_setting,WFU_CORRIDOR)
 PIN_ORDER       = $(call level_setting,WFU_PIN_ORDER)
+PIN_STRAP_CLEARANCE = $(call level_setting,WFU_PIN_STRAP_CLEARANCE)
 
 # design: the RTL that design.json lists
 WFU_TOP          := wfu
@@ -191,6 +192,7 @@ floorplan-check: $(CHECK_PLACED_DEF) $(CHECK_FLOORPLAN_DEF)
 	  CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) FLOORPLAN_UTIL=$(FLOORPLAN_UTIL) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) WFU_REVISION=$(or $(WFU_REVISION),base) \
 	  CORE_RATIO="$(CORE_RATIO)" MACRO_INSETS="$(MACRO_INSETS)" CORRIDOR="$(CORRIDOR)" PIN_ORDER="$(PIN_ORDER)" \
+	  PIN_STRAP_CLEARANCE="$(PIN_STRAP_CLEARANCE)" \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # checks of the routed block that the sign-off leaves to the project; the bounds are the plan's

@@ -14,19 +14,23 @@ export DIE_AREA  = 0 0 214.94 176.87
 export CORE_AREA = 2.16 2.16 212.78 174.71
 FLOORPLAN_UTIL   := 65
 
-# the derivative's macro places, placement blockages and pins
+# the derivative's macro places, placement blockages, grid and pins
 export MACRO_PLACEMENT_TCL  = $(FLOW_SETTINGS_DIR)/wfu_compact_macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SETTINGS_DIR)/wfu_compact_blockages.tcl
+export PDN_TCL              = $(FLOW_SETTINGS_DIR)/wfu_compact_pdn.tcl
 export IO_CONSTRAINTS       = $(FLOW_SETTINGS_DIR)/wfu_compact_pins.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SETTINGS_DIR)/wfu_compact_pin_order.tcl
 
+# pin order by edge, south to north, which the pin script places and the floorplan check holds,
+# and the clearance of every pin from the supply straps of its layer at the edge (um)
+export WFU_PIN_ORDER = west ing_data[*] ing_patch[*] ing_round[*] ing_last ing_valid ing_ready ; \
+  east cor_data[*] cor_valid cor_ready
+export WFU_PIN_STRAP_CLEARANCE = 0.2
+
 # the project's checks of this level (scripts/check_floorplan.tcl, make utilization-check):
-# a core of 1.2:1 to 1.6:1, the bank row 8 um below the north edge and every other macro flush
-# or 15 um clear, no eco corridor, ingest and correction pins in bit order, and 72% routed
+# a core of 1.2:1 to 1.6:1, every macro flush or 15 um clear, no eco corridor, and 72% routed
 # utilization, the base's 7 points over its starting utilization
 WFU_CORE_RATIO   := 1.2-1.6
 WFU_MACRO_INSETS :=
 WFU_CORRIDOR     := none
-WFU_PIN_ORDER    := ing cor
 WFU_MAX_UTIL     := 72
-

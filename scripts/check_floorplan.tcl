@@ -252,33 +252,87 @@ if {$revision eq "eco"} {
 }
 verdict "pin sides ($revision revision)" $problems
 
-# bit order: where the level asks it of a port group, the bits of each of its buses follow each
-# other along their edge, south to north on the west and east edges, west to east on the others
-if {[llength $::env(PIN_ORDER)]} {
-  set problems {}
-  set buses {}
-  foreach bterm [$block getBTerms] {
-    if {![regexp {^(\w+)\[(\d+)\]$} [$bterm getName] -> bus bit]} continue
-    if {[lsearch -exact $::env(PIN_ORDER) [lindex [split $bus _] 0]] < 0} continue
-    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    if {$box eq ""} { lappend problems "[$bterm getName] is unplaced"; continue }
-    set along [expr {[port_side $bterm] in {west east} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
-    dict lappend buses $bus [list $bit $along]
-  }
-  foreach prefix $::env(PIN_ORDER) {
-    if {![llength [dict keys $buses ${prefix}_*]]} { lappend problems "no bus of the group $prefix" }
-  }
-  dict for {bus pins} $buses {
-    set previous ""
-    foreach pin [lsort -integer -index 0 $pins] {
-      lassign $pin bit along
-      if {$previous ne "" && $along <= $previous} {
-        lappend problems "$bus\[$bit\] does not follow $bus\[[expr {$bit - 1}]\] along its edge"
+# pin order: where the level gives sequences (side, then ports and buses), the pins of each stand
+# on that side in exactly that order, south to north on the west and east edges, west to east on
+# the others, buses in bit order
+proc sequence_ports {names} {
+  set ports {}
+  foreach name $names {
+    if {[regexp {^(\w+)\[\*\]$} $name -> bus]} {
+      set bits {}
+      foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[regexp "^${bus}\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]} { lappend bits $bit }
       }
-      set previous $along
+      foreach bit [lsort -integer $bits] { lappend ports "$bus\[$bit\]" }
+    } else {
+      lappend ports $name
     }
   }
-  verdict "pin order ($::env(PIN_ORDER))" $problems
+  return $ports
+}
+if {[string trim $::env(PIN_ORDER)] ne ""} {
+  set problems {}
+  foreach sequence [split $::env(PIN_ORDER) {;}] {
+    set side [lindex $sequence 0]
+    set expected [sequence_ports [lrange $sequence 1 end]]
+    set placed {}
+    foreach port $expected {
+      set bterm [$block findBTerm $port]
+      if {$bterm eq "NULL"} { lappend problems "$port of the $side sequence is no port"; continue }
+      if {[port_side $bterm] ne $side} { lappend problems "$port is on the [port_side $bterm] edge, not $side"; continue }
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      lappend placed [list $port [expr {$side in {west east} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]]
+    }
+    set index 0
+    foreach pin [lsort -integer -index 1 $placed] {
+      set due [lindex $expected $index]
+      if {[lindex $pin 0] ne $due} {
+        lappend problems "pin [expr {$index + 1}] of the $side sequence is [lindex $pin 0], not $due"
+        break
+      }
+      incr index
+    }
+  }
+  verdict "pin order ([llength [split $::env(PIN_ORDER) {;}]] sequences)" $problems
+}
+
+# strap clearance: where the level sets it, no signal pin lies within that distance (um) of a
+# supply shape on its own layer that reaches the pin's edge
+if {[info exists ::env(PIN_STRAP_CLEARANCE)] && $::env(PIN_STRAP_CLEARANCE) ne ""} {
+  set problems {}
+  set gap [expr {round($::env(PIN_STRAP_CLEARANCE) * $dbu)}]
+  set reach [expr {round(3.0 * $dbu)}]
+  set shapes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape getTechLayer] eq "NULL"} continue
+        dict lappend shapes [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set side [port_side $bterm]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {$box eq "" || ![dict exists $shapes [[$box getTechLayer] getName]]} continue
+    foreach shape [dict get $shapes [[$box getTechLayer] getName]] {
+      lassign $shape sx0 sy0 sx1 sy1
+      switch $side {
+        north { set near [expr {$sy1 >= [$die yMax] - $reach}]; set apart [expr {max($sx0 - [$box xMax], [$box xMin] - $sx1)}] }
+        south { set near [expr {$sy0 <= [$die yMin] + $reach}]; set apart [expr {max($sx0 - [$box xMax], [$box xMin] - $sx1)}] }
+        west  { set near [expr {$sx0 <= [$die xMin] + $reach}]; set apart [expr {max($sy0 - [$box yMax], [$box yMin] - $sy1)}] }
+        east  { set near [expr {$sx1 >= [$die xMax] - $reach}]; set apart [expr {max($sy0 - [$box yMax], [$box yMin] - $sy1)}] }
+        default { set near 0 }
+      }
+      if {$near && $apart < $gap} {
+        lappend problems "[$bterm getName] lies [format %.3f [expr {double($apart) / $dbu}]] um from a supply strap on [[$box getTechLayer] getName], within $::env(PIN_STRAP_CLEARANCE) um"
+        break
+      }
+    }
+  }
+  verdict "pins clear of the straps ($::env(PIN_STRAP_CLEARANCE) um)" $problems
 }
 
 # scan chains: 17 chains from scan_in[i] to scan_out[i], 0 to 15 on core_clk in equal parts and 16 on
