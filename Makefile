@@ -34,15 +34,18 @@ signoff-early: $(WFU_PLACED_DEF)
 # release: both revisions, the speed grade and the compact derivative from the repository, their
 # hand-off views, which the sign-off compares with the committed ones, the whole sign-off of each
 # level, the project's own checks of the four routed layouts, then the release bars of the four
-# levels; a level's whole run and its release run read the same layout
+# levels; a level's whole run and its release run read the same layout. A failed project check
+# does not stop the release bars, but fails the target at the end.
 SIGNOFF_CORES ?= 8
 signoff: final eco-revision wfu_1g-final wfu_compact-final views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run $(WFU_1G_CONFIG) -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run $(WFU_COMPACT_CONFIG) -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory project-checks
+	rm -f build/project_checks.failed
+	$(MAKE) --no-print-directory -k project-checks || touch build/project_checks.failed
 	$(MAKE) --no-print-directory release
+	@test ! -f build/project_checks.failed || { echo "FAIL project-checks: see the output above"; exit 1; }
 
 project-checks: routed-checks routed-checks-selftest equivalence eco-checks eco-equivalence wfu_1g-checks \
   wfu_compact-checks views-correlation views-correlation-selftest

@@ -29,6 +29,21 @@ wfu_1g,setup_slack_ns,0.027125
 wfu_1g,synth_cells,52736
 wfu_1g,timed_endpoints,56335
 wfu_1g,wire_length_um,446307
+wfu_compact,bench_stall_cycles,0
+wfu_compact,bench_window_cycles,285
+wfu_compact,cell_area_um2,8856.81
+wfu_compact,core_area_um2,36334.8
+wfu_compact,die_area_um2,38016.4
+wfu_compact,excepted_endpoints,984
+wfu_compact,exceptions,15
+wfu_compact,hold_slack_ns,0.009895
+wfu_compact,max_delays_ns,28.222
+wfu_compact,period_ns,1.111
+wfu_compact,power_mw,73.5735
+wfu_compact,setup_slack_ns,0.083768
+wfu_compact,synth_cells,51849
+wfu_compact,timed_endpoints,56335
+wfu_compact,wire_length_um,483965
 wfu_eco,bench_stall_cycles,0
 wfu_eco,bench_window_cycles,285
 wfu_eco,cell_area_um2,8861.53
