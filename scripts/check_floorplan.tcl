@@ -365,7 +365,7 @@ proc source_flop {net} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[regexp {^(SDF|DFF)} $master]} { return $inst }
-    if {![regexp {^(BUF|INV|HB)} $master]} { return "" }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return "" }
     set net [[$inst findITerm A] getNet]
   }
   return ""
@@ -381,7 +381,7 @@ proc chain_next {net} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst] }
-        if {[regexp {^(BUF|INV|HB)} $master]} { lappend next [[$inst findITerm Y] getNet] }
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} { lappend next [[$inst findITerm Y] getNet] }
       }
       foreach bterm [$net getBTerms] {
         if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} { return [list port $index] }
