@@ -5,6 +5,7 @@
 """
 import re
 import struct
+import os
 import sys
 import zlib
 
@@ -211,21 +212,24 @@ def main():
         macro_layers[kind].insert(box)
         add_text(names, label, box.center().x, box.center().y, rotate=box.height() > box.width())
 
-    # ECO corridor, the placement blockage on the south core edge east of the middle
-    core_x0 = min(x for site, x, y, count, step in design["rows"]) * um
-    core_y0 = min(y for site, x, y, count, step in design["rows"]) * um
-    core_x1 = max(x + count * step for site, x, y, count, step in design["rows"]) * um
-    row_height = max(sites[site][1] for site, x, y, count, step in design["rows"])
-    corridors = [db.DBox(*(value * um for value in box)) for box in design["blockages"]]
-    corridors = [box for box in corridors
-                 if box.bottom <= core_y0 + row_height and box.center().x > (core_x0 + core_x1) / 2]
-    if len(corridors) != 1:
-        sys.exit(f"{def_path}: {len(corridors)} placement blockages on the east half of the south edge, "
-                 "where the ECO corridor is the only one")
-    corridor = corridors[0]
-    layer(CORRIDOR, CORRIDOR, pattern=1, width=3).insert(corridor)
-    add_text(layer(CORRIDOR, CORRIDOR, width=2), "ECO corridor", corridor.center().x, corridor.center().y,
-             size=1.2 * TEXT_UM)
+    # ECO corridor, the placement blockage on the south core edge east of the middle, where the
+    # level keeps one (CORRIDOR from its settings)
+    corridor = None
+    if os.environ.get("CORRIDOR", "south_east") != "none":
+        core_x0 = min(x for site, x, y, count, step in design["rows"]) * um
+        core_y0 = min(y for site, x, y, count, step in design["rows"]) * um
+        core_x1 = max(x + count * step for site, x, y, count, step in design["rows"]) * um
+        row_height = max(sites[site][1] for site, x, y, count, step in design["rows"])
+        corridors = [db.DBox(*(value * um for value in box)) for box in design["blockages"]]
+        corridors = [box for box in corridors
+                     if box.bottom <= core_y0 + row_height and box.center().x > (core_x0 + core_x1) / 2]
+        if len(corridors) != 1:
+            sys.exit(f"{def_path}: {len(corridors)} placement blockages on the east half of the south edge, "
+                     "where the ECO corridor is the only one")
+        corridor = corridors[0]
+        layer(CORRIDOR, CORRIDOR, pattern=1, width=3).insert(corridor)
+        add_text(layer(CORRIDOR, CORRIDOR, width=2), "ECO corridor", corridor.center().x, corridor.center().y,
+                 size=1.2 * TEXT_UM)
 
     # pin ticks across the die edge
     pin_layers = {group: (layer(color, color), layer(color, color, width=2))
@@ -253,6 +257,9 @@ def main():
     medians = {key: sorted(places)[len(places) // 2] for key, places in positions.items()}
     for (edge, group), middle in sorted(medians.items(), key=lambda item: item[1]):
         extent = 0.4 * TEXT_UM * len(group)
+        # a label near a corner stays inside the picture
+        low, high = (die_x0, die_x1) if edge in ("north", "south") else (die_y0, die_y1)
+        middle = min(max(middle, low + extent), high - extent)
         ends = rows.setdefault(edge, [])
         row = next((row for row, end in enumerate(ends) if end + 2 * TEXT_UM < middle - extent), len(ends))
         if row == len(ends):
@@ -298,8 +305,9 @@ def main():
         png = stream.read()
     with open(image, "wb") as stream:
         stream.write(with_comment(png, f"made by flow/floorplan_picture.py from {def_path}"))
-    print(f"{image}: {len(macros)} macros, {cells.size()} cells, {len(design['pins'])} pins, ECO corridor "
-          f"({corridor.left:.2f}, {corridor.bottom:.2f}) to ({corridor.right:.2f}, {corridor.top:.2f})")
+    place = "none" if corridor is None else \
+        f"({corridor.left:.2f}, {corridor.bottom:.2f}) to ({corridor.right:.2f}, {corridor.top:.2f})"
+    print(f"{image}: {len(macros)} macros, {cells.size()} cells, {len(design['pins'])} pins, ECO corridor {place}")
 
 
 if __name__ == "__main__":

@@ -332,4 +332,4 @@ floorplan-picture: DEF ?= $(WFU_FINAL_DEF)
 floorplan-picture: IMAGE ?= doc/floorplan.png
 floorplan-picture:
 	@test -f $(DEF) || { echo "$(DEF) is missing"; exit 1; }
-	$(PYTHON_EXE) $(FLOW_MK_DIR)/floorplan_picture.py $(DEF) $(IMAGE) $(WFU_LEFS)
+	CORRIDOR="$(CORRIDOR)" $(PYTHON_EXE) $(FLOW_MK_DIR)/floorplan_picture.py $(DEF) $(IMAGE) $(WFU_LEFS)
