@@ -194,7 +194,8 @@ Routed block
 
 ``make routed-checks`` runs the three checks below on ``build/wfu/final`` and
 then the scan shift check on the routed netlist. The bounds are the plan's
-targets and are set in ``flow/flow.mk``.
+targets. The clock and SLVT bounds are set in ``flow/flow.mk``, the
+utilization bound and the outline in each level's own settings.
 
 =====================  ==============================================  ===============
 Check                  Rule                                            Bound
@@ -204,9 +205,9 @@ Check                  Rule                                            Bound
                        16 SRAM clock pins, clock gates aside, at the   50 ps
                        slow and the fast corner, on parasitics
                        extracted from the routed DEF
-``utilization-check``  standard cells (taps, decaps and fillers        60%
-                       aside) and macros over the core, whose size
-                       must match the outline in the flow settings
+``utilization-check``  standard cells (taps, decaps and fillers        60% (72% for
+                       aside) and macros over the core, whose size     the compact
+                       must match the outline in the flow settings     derivative)
 ``vt-check``           SLVT cells among the standard cells             25%
 =====================  ==============================================  ===============
 
@@ -317,6 +318,88 @@ equal to the RTL with the base job's settings. The floorplan comparison
 found run r11's layout 287 pins away from the base's, and was written for
 that.
 
+Floorplan check
+---------------
+
+``make floorplan-check`` reads the floorplan DEF after the scan swap and the
+grid, and a placed or routed DEF. It checks the outline against the level's
+settings, the starting utilization within 1.5 points of the level's figure,
+the scan swap, the macros' orientation (R0 or MY), the keep-outs, the pin
+sides, the pin order and the pins' clearance from the straps where the
+level asks them, the 17 scan chains and the routing layers. Each level's
+settings file gives its rules:
+
+=====================  ======================  ======================  ======================
+Setting                Base, ECO revision,     Compact derivative      Rule
+                       speed grade
+=====================  ======================  ======================  ======================
+``CORE_AREA``          266.70 x 166.70 um      210.60 x 172.53 um      core size, one site
+                                                                       or row either way
+``FLOORPLAN_UTIL``     53%                     65%                     cells after the scan
+                                                                       swap and macros
+``WFU_CORE_RATIO``     1.6                     1.2-1.6                 within 0.02, or
+                                                                       inside the range
+``WFU_MACRO_INSETS``   syndrome banks each,    none                    distance below the
+                       matching banks' stack,                          north edge; other
+                       8 um                                            macros flush or 15 um
+``WFU_CORRIDOR``       south_east:12           none                    partial blockage,
+                                                                       no macro in it
+``WFU_PIN_ORDER``      none                    west: ingest, east:     each edge's whole
+                                                                       correction              sequence, buses in
+                                                                                               bit order
+``WFU_PIN_STRAP_``     none                    0.2 um                  no signal pin nearer
+``CLEARANCE``                                                          a supply strap of its
+                                                                       layer at its edge
+``WFU_MAX_UTIL``       60%                     72%                     routed utilization
+=====================  ======================  ======================  ======================
+
+The logs of the floorplan check on the base's placed layout, the ECO
+revision's routed layout and the speed grade's placed and routed layouts are
+line for line those of the check before the settings moved into each level
+(runs r23 and r25). ``make wfu_compact-floorplan-check-selftest`` feeds the
+derivative's check seven bad inputs and passes only if each fails with its
+own message. It runs in CI.
+
+.. code-block:: text
+
+   ok   outline: FAIL outline 266.65 x 166.59 um
+   ok   utilization: FAIL utilization 53.2% at the floorplan
+   ok   straps: ahb_haddr[0] lies 0.096 um from a supply strap on M5, within 0.2 um
+   ok   ratio: core aspect ratio is 1.221, outside 1.3 to 1.6
+   ok   insets: g_syndrome[0].u_bank.u_ram is 0.02 um below the north edge, the plan says 8
+   ok   ingest: pin 6 of the west sequence is ing_data[6], not ing_data[5]
+   ok   handshake: pin 65 of the east sequence is cor_ready, not cor_valid
+   PASS the derivative's floorplan rules fail on bad inputs
+
+The first three cases read the base's layouts against the derivative's
+settings, the ratio case sets a range that excludes 1.221, the insets case
+gives the base's insets, and the last two swap two pins in copies of the
+derivative's placed DEF (``scripts/swap_pins.py``). The straps case shows
+that the base's pin placer left twelve north pins within 0.2 um of an M5
+strap; the base holds no such rule, and its routing is clean.
+
+The chain trace follows buffers, inverters, clock inverters and hold
+buffers between flops. Until run r25 it did not pass clock inverters, and on
+the derivative's routed layout of run r24, where the repair had put a
+``CKINVDCx20`` on five chains, it reported them short.
+
+Compact derivative
+------------------
+
+``make wfu_compact-checks`` runs the floorplan check on the routed DEF and
+the checks of the routed block on ``build/wfu_compact/final``, fails the
+utilization check once at 60% to see the derivative's own bound act, then
+shifts through the routed netlist's chains and proves the routed netlist
+equal to the RTL with the base job's settings.
+
+Results on the layout of run r24 (commit 96fa974), run r25: the floorplan
+check passes all ten parts; clock tree at the slow corner 226.3 to
+250.4 ps, skew 24.1 ps, at the fast corner 132.5 to 151.4 ps, skew 18.9 ps,
+with the SRAM pins; utilization 66.9% (59,385 cells, 8,857 um²) against
+72%, and ``FAIL utilization 66.9% is over 60%`` at the base's bound; SLVT
+5.2%; the scan shift through all 17 chains (1,388 cycles a pass); and the
+routed netlist proved equal to the RTL.
+
 Matcher proof
 -------------
 
@@ -344,12 +427,15 @@ block at every corner in both modes (:doc:`integration`, section Correlation
 of the views), and ``make views-correlation-selftest`` reads the base's fast
 functional view in place of its slow one and passes only if that run fails.
 Both run in ``make project-checks``, not in CI, because they need the routed
-builds and take about 14 minutes. The copy step of ``make views`` fails if a
+builds and take about 14 minutes. On the compact derivative the check fails
+in five group figures, where the view reads 5.0 to 7.0 ps tighter than the
+block (:doc:`integration`, section Correlation of the views). The copy step of ``make views`` fails if a
 view lacks its generator line or names a tool.
 
 .. code-block:: text
 
-   PASS views correlation: every group within 5.0 ps in 18 runs
+   PASS views correlation: every group within 5.0 ps in 18 runs    (run r17, three builds)
+   FAIL views correlation: 5 groups or runs outside 5.0 ps or not timed    (run r25, compact)
    wfu      func  slow    ingest          114.11   187.00 +72.89      45.65    95.66 +50.01  FAIL setup and hold
    PASS the correlation fails with the fast view in place of the slow one
 

@@ -522,3 +522,87 @@ first layout of the speed grade. The plan was then fixed as below.
      - Said so; every speed-grade figure in the README comes from the speed
        grade's own runs.
      - runs r11 to r13; README targets table, speed-grade column
+
+Compact derivative review
+-------------------------
+
+These are the findings of the review of the plan's section on the compact
+derivative, read against the requirements together with its scripts and
+the placed and routed layouts of run r21. The failing cases are measured on
+that layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The grid kept the base's offsets, so the last M6 and M8 straps ended
+       9.4 and 6.5 um below the north edge, over the bank channels' tops and
+       the clock root. A placement-stage drop analysis put 94 cells over 3%
+       there, and the plan gave no VSS estimate.
+     - high
+     - The derivative's grid centres each strap layer on its core
+       (``flow/wfu_compact_pdn.tcl``); the plan states both rails.
+     - sign-off ``ir``: 1.28% and 1.24% at the clock root before (run
+       r22), 0.83% and 0.81% after (run r24)
+   * - C2
+     - A correction-stream ECO cannot use the south gap: of its 50 um only
+       4.4 um lie in the east half of the south edge, which the matching
+       banks hold.
+     - high
+     - The plan states where the ECO pins would go (on M5 over the matching
+       banks) and where their repeaters would stand, and that the pin
+       clearance from macros would not hold there. No ECO revision of the
+       derivative is built.
+     - not covered by a run; listed in the release notes
+   * - C3
+     - 28 of 126 north pins, ``core_clk`` among them, stand over syndrome
+       banks and 20 more within 4 um of a bank corner, against the plan's
+       pin clearance; the plan claimed the clock drops into a channel.
+     - medium
+     - The plan allows north pins over the banks, which obstruct M1 to M4
+       only, and states where the clock's root buffer stands.
+     - sign-off ``routing``, ``drc`` and ``lvs`` on run r24; clock check
+       (run r25)
+   * - C4
+     - Nine north pins overlapped an M5 strap, while the pin script's strap
+       guard looked at M4, which has no strap at the edges.
+     - medium
+     - The pin script closes the north edge to the pin placer within 0.2 um
+       of every M5 strap. The floorplan check holds every pin 0.2 um from
+       the straps of its layer where the level sets it.
+     - floorplan check "pins clear of the straps" (run r25), and its
+       self-test case ``straps`` on the base's pins
+   * - C5
+     - No region places the engines, and engines 1 and 3 stand 115 to 140 um
+       from their matching banks, not engines 0 and 1 at 100 um as planned.
+     - low
+     - The plan describes the engines' places from the layout and keeps no
+       region, since their paths meet timing.
+     - sign-off ``slack`` on run r24 (+83.8 ps)
+   * - C6
+     - The south channels' blockages drop the base's 8 um strip above the
+       channels without saying so.
+     - low
+     - The plan says so and why.
+     - global route of run r24, no overflow
+   * - C7
+     - Figures of attempt 1 left in the plan (the gap of 35 um, tracks over
+       38.5 um), the claim on stacked banks, 2,310 um² for 2,315, a settings
+       comment on an 8 um inset.
+     - low
+     - Corrected from the layout.
+     - floorplan check (run r25)
+   * - C8
+     - The pin order check held bits within a bus only: ``cor_valid`` and
+       ``cor_ready`` swapped, or ``ing_patch`` below ``ing_data[0]``, passed.
+       The pin script's bus widths were typed in.
+     - low
+     - The level's settings give each edge's whole sequence, which the pin
+       script places and the check holds.
+     - self-test cases ``ingest`` and ``handshake`` (run r25)

@@ -181,14 +181,76 @@ the 3% limit for the speed grade.
 ``make views`` also builds the speed grade's views, the same set as below,
 into ``build/wfu_1g/views/``; their constraints are the speed grade's.
 
+Compact derivative
+------------------
+
+The compact derivative ``wfu_compact`` is the same block, cell ``wfu``, in a
+die of 214.94 x 176.87 um (38,016 um², 82% of the base's), with the base's
+constraints, port budgets and pin sides. Its macros, pins and grid are its
+own (the implementation plan, section Compact derivative), so its abstract
+and views are not interchangeable with the base's. The eight units of a QEC
+controller save 66,700 um² with it.
+
+==================  ===============================================
+Interface           Compact derivative (pin centres, um)
+==================  ===============================================
+ingest (143)        west edge, M4, y 48.2 to 82.3, in bit order
+                    from the south, 0.24 um apart
+correction (66)     east edge, M4, y 48.2 to 85.6, in bit order
+                    from the south, 0.576 um apart
+AHB-Lite, ``irq``,  north edge, M5, x 117.5 to 208.7
+fabric clock and
+reset
+``core_clk``        north edge, M5, x 107.5
+scan, core reset    north edge, M5, x 16.3 to 97.5
+supplies            M9 block pins (VDD, VSS)
+==================  ===============================================
+
+The ingest order from the south is ``ing_data[0]`` to ``ing_data[127]``,
+``ing_patch[0]`` to ``[3]``, ``ing_round[0]`` to ``[7]``, ``ing_last``,
+``ing_valid`` and ``ing_ready``; the correction order is ``cor_data[0]`` to
+``cor_data[63]``, ``cor_valid`` and ``cor_ready``. The bank row stands flush
+with the north edge, so the north pins lie over it, and the parent must not
+route on M5 to M7 across the block's north edge other than to those pins.
+
+The port budgets are the base's: ingest inputs 611 ps (55%, the
+specification's 45% being looser), ``ing_ready`` and the correction outputs
+444 ps (40%), ``cor_ready``, reset and scan inputs 500 ps (45%), and
+AHB-Lite and ``irq`` 1,000 ps each way.
+
+==============================  ===========================  ===================
+Core clock at the registers     Slow corner                  Fast corner
+==============================  ===========================  ===================
+mean insertion                  227 ps                       140 ps
+range, registers and SRAM       226 to 250 ps                133 to 151 ps
+clock pins
+skew                            24 ps (24 ps with SRAMs)     19 ps
+==============================  ===========================  ===================
+
+The mean and the register skew are the sign-off's figures of run r24, the
+ranges and the fast corner's mean the routed clock check's on the same
+layout (run r25). The insertion is within 1 ps of the base's, so a parent
+balances its trees to 228 ps at the slow corner for either.
+
+The derivative draws 73.6 mW on the workload at the typical corner (run
+r24), as the base does. Its static drop is 0.83% on VDD and 0.81% on VSS at
+the M9 pins, worst at the boundary banks, so the parent keeps its share
+within the remaining 2.17% of the 3% limit. Its grid's straps stand at
+other offsets than the base's, and its M9 block pins with them.
+
+``make views`` builds the derivative's views, the same set as below, into
+``build/wfu_compact/views/`` and copies the LEF and timing views into
+``views/wfu_compact``.
+
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of the three routed builds from the
-repository, into ``build/wfu/views/`` (base), ``build/wfu_eco/views/`` (ECO)
-and ``build/wfu_1g/views/`` (speed grade). The abstract and the six timing
-views of each build are also copied into ``views/wfu/``, ``views/wfu_eco/``
-and ``views/wfu_1g/``, which are committed. Each copy starts with a comment
+``make views`` builds the hand-off views of the four routed builds from the
+repository, into ``build/wfu/views/`` (base), ``build/wfu_eco/views/`` (ECO),
+``build/wfu_1g/views/`` (speed grade) and ``build/wfu_compact/views/``
+(compact derivative). The abstract and the six timing views of each build
+are also copied into ``views/wfu/``, ``views/wfu_eco/``, ``views/wfu_1g/``
+and ``views/wfu_compact/``, which are committed. Each copy starts with a comment
 line that names ``make views`` as its generator. The GDS, the netlist and the
 parasitics stay build products.
 
@@ -316,6 +378,20 @@ AHB-Lite       -4.04 to -0.44    -0.61 to -0.06
 scan           -0.08 to +0.24    -0.15 to +0.12
 resets         -13.00 to +0.04   -0.12 to +0.02
 =============  ================  ================
+
+On the compact derivative's views (run r24, checked in run r25) the check
+fails: five of its 84 group figures lie outside 5 ps, every one with the
+view tighter than the block, so a parent reading the view is pessimistic
+there. In the scan group at the slow corner of the functional mode the
+worst port is ``scan_en``, whose setup into the fabric registers is one of
+the spliced ideal-clock checks and reads 7.0 ps tighter, as the resets'
+spliced checks do (up to 12.1 ps here), but the scan group has the 5 ps
+tolerance. In the AHB-Lite group the address-phase inputs (``ahb_haddr``,
+``ahb_hsize``, ``ahb_hwrite``) read 5.0 to 5.4 ps tighter at the typical
+and fast corners and up to 9.2 ps at the slow corner, where another port is
+the group's worst. Their cause was not found; these pins stand over the
+bank row, which no other level has. The tolerance and the check are left as
+stated, and the miss is listed in the release notes.
 
 At most 0.24 ps is the view looser than the block. The slow functional
 figures of the base are below.

@@ -601,9 +601,10 @@ The compact derivative, level ``wfu_compact``, is the same block in a die of
 at most 38,150 um², because the QEC controller carries eight of these units
 and the base leaves its core about half empty. It keeps the frozen RTL, the
 base constraints, the clocks, the port budgets, the pin sides and every
-other target of the specification. Only the outline changes: 65% starting
-utilization in a core of 1.2:1 to 1.6:1, wider than tall, in place of the
-base's 53% at 1.6:1. No ECO revision is planned for it.
+other target of the specification. Its outline, macro places, pin map and
+grid offsets are its own: 65% starting utilization in a core of 1.2:1 to
+1.6:1, wider than tall, in place of the base's 53% at 1.6:1. No ECO revision
+is planned for it.
 
 Outline
 ~~~~~~~
@@ -613,15 +614,15 @@ macros at 53.2% of the base core (266.65 x 166.59 um), which is 23,632 um²:
 15,449 um² of macros and 8,183 um² of cells. At 65% that needs a core of
 36,357 um².
 
-The macros set the ratio. Two stacked syndrome banks (168 um) are taller than
-any core of this area in the range, so the eight stay in one row of four
-mirrored pairs, 193.76 um wide. The base's matching-bank stack beside that
-row would need a core 257 um wide, so the matching banks move to the south
-edge beside the boundary banks. The height between the bank row and the
-south banks is then what the crossbar band and the engines get, and it
-shrinks as the ratio grows (about 40 um at 1.2:1, 17 um at 1.6:1). The least
-ratio is taken. It is 1.22:1 rather than 1.20:1, so that the rows' rounding
-keeps it inside the range and the east strip beside the row stays wider than
+The macros set the ratio. Two stacked syndrome banks (168.1 um) would fill
+the whole height of any core of this area in the range (174.1 um at 1.2:1),
+so the eight stay in one row of four mirrored pairs, 193.76 um wide. The
+base's matching-bank stack beside that row would need a core 257 um wide,
+so the matching banks move to the south edge beside the boundary banks. The
+height between the bank row and the south banks is what the crossbar band
+and the engines get, and it shrinks as the ratio grows, so the least ratio
+is taken. It is 1.22:1 rather than 1.20:1, so that the rows' rounding keeps
+it inside the range and the east strip beside the row stays wider than
 15 um.
 
 =======  ============================  ================  ==========
@@ -643,10 +644,8 @@ pins face a 15 um channel in each pair, and a macro is flush with the core
 edge or at least 15 um from it and from other macros. Unlike the base, the
 bank row is flush with the north edge and the boundary banks with the west
 edge. The base's 8 um strip above the row and 15 um column beside the
-boundary banks cost 2,310 um², and with them the engines overflowed their
-strip (see Attempts). The north pins now lie over the bank row and reach it
-on M5, which the banks leave free, and the core clock drops into the row's
-channels the same way.
+boundary banks cost 2,315 um², and with them the engines overflowed their
+strip (see Attempts).
 
 ==================  ==============================================  ==============================
 Region              Place (core coordinates, um)                    Contents
@@ -654,23 +653,31 @@ Region              Place (core coordinates, um)                    Contents
 bank row            x 2.16 to 195.92, y 90.67 to 174.67             syndrome banks 0 to 7, four
                                                                     mirrored pairs, flush north
                                                                     and west
-east strip          x 195.92 to 212.76, y 90.67 to 174.69           commit unit's output side,
-                                                                    AHB-Lite slave
+east strip          x 195.92 to 212.76, y 90.67 to 174.69           commit unit, AHB-Lite slave
 crossbar band       x 50.60 to 147.48, y 74.67 to 90.67, 45%        select trees, read registers
-engines             y 44.16 to 74.67, the full width                engines 0 to 3
+engine strip        y 44.16 to 74.67, the full width                engines and scheduler
 boundary banks      x 2.16 to 65.60, on the south edge              two mirrored pairs, flush west
 south gap           x 65.60 to 115.88, y 2.16 to 44.16              engine logic
 matching banks      x 115.88 to 212.76, on the south edge           two mirrored pairs, flush east
-ingest              west, y 48 to 83                                input registers at the pins
 ==================  ==============================================  ==============================
 
-The data flows from the ingest registers on the west edge into the bank row,
-from the banks' read pins in the channels down through the crossbar band to
-the engines, from the engines down to the boundary banks (exports and seeds)
-and the matching banks (records), and from the matching banks up through the
-commit unit to the correction pins on the east edge above them. The south
-banks' channels keep 45% density, like the base's boundary channels, because
-the buses of two banks leave each channel upward.
+The data flows from the ingest registers into the bank row, from the banks'
+read pins in the channels down through the crossbar band to the engines,
+from the engines down to the boundary banks (exports and seeds) and the
+matching banks (records), and from the matching banks up through the commit
+unit to the correction pins on the east edge above them. The south banks'
+channels keep 45% density, as the base's boundary channels do, because the
+buses of two banks leave each channel upward. The base also kept 8 um above
+its boundary channels at 45%; here that strip is the engine strip, which
+needs its full density.
+
+No region holds an engine: the placer sets them, and in run r24 engine 0
+stands in the south gap (centre at x 96, y 29 um), engines 3 and 1 in the
+west half of the strip and engine 2 in its east half. Engine 0 and engine 2
+sit near their matching banks, but engines 1 and 3 reach theirs across 115
+and 140 um of the strip. Their record paths met timing with margin (the
+worst setup path at sign-off is in engine 2's matcher), so no region was
+added.
 
 The free area outside the macros is 20,887 um², which the 8,516 um² of the
 base's placed cells fill to 41%. The engines (3,875 um²) and the crossbar
@@ -686,64 +693,94 @@ the bank row, with the select trees of each. Across a 16 um band, M4 gives 333
 tracks and M6 250. The core grid's M6 straps take about 7% of M6, and the via
 stacks under the M5 straps cut about a third of the M4 tracks every 5.4 um,
 so about 450 tracks remain: the band alone cannot hold the buses, as it could
-not in the base, where they spread below it. In the derivative the whole 38.5
-um gives about 1,080 such tracks for the 512 bits and the engines' east-west
-buses to the south banks (a matching bank has 202 signal pins, a boundary
-bank 106), which mostly turn down on M5 and M7 within their engine's width.
-The band keeps the base's 16 um at 45% density, and the speed grade's 24 um
-is the first remedy should global routing overflow under the row.
-With the row flush north, the 46.5 um between the row and the south banks
-give about 1,300 tracks.
+not in the base, where they spread below it. The 46.5 um between the row and
+the south banks give about 1,300 such tracks for the 512 bits and the
+engines' east-west buses to the south banks (a matching bank has 202 signal
+pins, a boundary bank 106). The band keeps the base's 16 um at 45% density,
+and the speed grade's 24 um is the first remedy should global routing
+overflow under the row.
 
 Pins
 ~~~~
 
-The pin sides are the base's. The ingest pins stand on the west edge in bit
-order, south to north (``ing_data[0]`` to ``[127]``, ``ing_patch``,
-``ing_round``, ``ing_last``, ``ing_valid``, ``ing_ready``), between the
-boundary banks and the bank row, 0.24 um apart from y = 48.16 um. The
-correction pins stand on the east edge between the matching banks and the
-bank row (``cor_data[0]`` to ``[63]``, ``cor_valid``, ``cor_ready``),
-0.576 um apart from y = 48.16 um. Both are on M4 tracks, five and twelve
-tracks apart. M4 carries no strap at either edge. The north pins are placed by
-the pin placer within the base's groups, on M5 away from the straps.
+The pin sides are the base's. The derivative's settings give the order of
+each west and east group (``WFU_PIN_ORDER``), which the pin script places
+and the floorplan check holds:
 
-Were the correction stream moved to the south edge, as in the base's ECO
-revision, its pins would go into the south gap (35 um, room for the 66 pins
-at 0.5 um) and its repeaters into the gap's rows below the engine strip,
-where no macro stands.
+=========  ====  ===================================================  ===============
+Group      Edge  Order, south to north                                Pitch, from
+=========  ====  ===================================================  ===============
+ingest     west  ``ing_data[0]`` to ``[127]``, ``ing_patch[0]`` to    0.24 um (5 M4
+                 ``[3]``, ``ing_round[0]`` to ``[7]``, ``ing_last``,  tracks), from
+                 ``ing_valid``, ``ing_ready``                         y 48.16 um
+correction east  ``cor_data[0]`` to ``[63]``, ``cor_valid``,          0.576 um (12
+                 ``cor_ready``                                        tracks), from
+                                                                      y 48.16 um
+=========  ====  ===================================================  ===============
 
-Power, clock and timing
-~~~~~~~~~~~~~~~~~~~~~~~
+Both groups stand between the south banks and the bank row, a pin
+clearance (4 um) from the macros' corners, on M4, which carries no supply
+shape at either edge. The north pins are placed by the pin placer in the
+base's groups, kept 0.2 um clear of every M5 strap that reaches the edge,
+as the base's ECO placed its pins. With the row flush north, 28 of the 126
+north pins, ``core_clk`` among them, stand over syndrome banks, and others
+within 4 um of a bank's corner. This is allowed here because the banks
+obstruct only M1 to M4, so a north pin on M5 reaches the cells below over
+the bank on M5 or M7. The core clock's root buffer stands at the top of the
+channel of pair 2, 9 um east of the pin.
 
-The grid is the base's, by pitch and width. The same 73.5 mW (run r07) in 82%
-of the area raises the current per strap by about a fifth, so the static
-drop is expected near 1.25% on VDD against the base's 1.02%, within 3%.
+Were the correction stream moved to the east half of the south edge, as in
+the base's ECO revision, that half is held by the matching banks, flush
+south. Its pins would stand on M5 over the matching banks, at 1.4 um apart
+between the banks' own M5 straps, and their wires would run north over the
+banks on M5. The repeaters would go into the rows of the engine strip just
+above the banks (y 44 to 56 um), with a corridor blockage there in that
+revision. The floorplan check's ECO pin rule allows pins over macros; the
+plan's pin clearance from macros would not hold there.
+
+Power
+~~~~~
+
+The grid is the base's by layers, widths and pitches. Its offsets are taken
+from the derivative's core so that each strap layer stands centred, no more
+than half a pitch from either core edge. At the base's offsets the last M6
+and M8 straps ended 9.4 um below the north edge, where the bank channels'
+tops and the clock root stand (finding C1 of the design review). The same
+73.5 mW (run r07) in 82% of the area raises the current per strap by about
+a fifth, so the static drop was expected near 1.25% on both rails against
+the base's 1.02% and 0.92%, within 3%. With the base's offsets the sign-off
+read 1.28% and 1.24%, worst at the clock root at the north edge (run r22).
+With the centred grid it reads 0.83% and 0.81%, worst at the boundary banks
+(run r24), below the base because every row now lies within half a pitch of
+a strap of each layer.
+
+Clock and timing
+~~~~~~~~~~~~~~~~
 
 The clock tree is built as in the base from the middle of the north edge.
 The farthest sinks (the south corners) lie about 285 um from the root,
-against about 305 um in the base, so insertion is expected at or below the base's
-256 ps with the SRAM pins and skew near its 30 ps. ``make clock-check``
-measures both at the slow and fast corners.
+against about 305 um in the base, so insertion is expected at or below the
+base's 256 ps with the SRAM pins and skew near its 30 ps. ``make
+clock-check`` measures both at the slow and fast corners.
 
 The crossbar's five-cycle bank-to-engine path gets shorter, not longer,
 because the engines sit right under the band. The commit pick and the
 matcher's nearest-lane search are logic, not wire, and keep the base's
 margin if the engine strip's density leaves their cells together. The risk
-is the matching banks' paths, since engines 0 and 1 reach their banks across
-about 100 um, as in the base.
+is the matching banks' paths of the engines that the placer sets far from
+their banks.
 
 Checks
 ~~~~~~
 
 Each level's own settings give its outline, starting utilization, ratio,
-macro insets, corridor rule, pin order rule and routed-utilization limit.
-For the derivative these are the outline above, 65%, 1.2 to 1.6, no inset
-(every macro flush or 15 um clear), no corridor, and bit order for the
-ingest and correction buses.
-The derivative's routed-utilization limit follows the base's rule, 7 points
-over the starting utilization: 72%. The routed cells and macros of the base
-(8,855 + 15,449 um²) already fill 66.9% of the derivative's core.
+macro insets, corridor rule, pin order, pin clearance from straps and
+routed-utilization limit. For the derivative these are the outline above,
+65%, 1.2 to 1.6, no inset (every macro flush or 15 um clear), no corridor,
+the two sequences above and 0.2 um. Its routed-utilization limit follows
+the base's rule, 7 points over the starting utilization: 72%. The routed
+cells and macros of the base (8,855 + 15,449 um²) already fill 66.9% of the
+derivative's core.
 
 Attempts
 ~~~~~~~~
@@ -770,3 +807,30 @@ the row flush north and the boundary banks flush west, 8 um more height and
 a south gap 15 um wider. Global routing then had no overflow (tightest area
 91%), with +35.4 ps of setup at the slow corner and +10.0 ps of hold at the
 fast one, and a wirelength 2% under attempt 1's.
+
+Run r24 is attempt 2 with the design review's fixes: the centred grid, the
+north pins kept off the M5 straps and the pin order from the settings. It
+routed globally without overflow at +46.1 ps of setup and +10.2 ps of hold.
+
+Result
+~~~~~~
+
+Attempt 2 with the review's fixes (run r24, commit 96fa974) signs off at
+38,016 um²: +83.8 ps of setup at the slow corner, +9.9 ps of hold at the
+fast corner, 73.6 mW on the workload, 66.9% routed utilization, 5.2% SLVT,
+insertion of 227 ps and skew of 24 ps. The third attempt was not needed.
+What the plan expected and what came:
+
+- The engines fitted once the row stood flush north. The placer put engine
+  0 in the south gap, not in the strip, and two engines far from their
+  matching banks, and timing met regardless.
+- The static drop came out below the base's, not above it, once the grid
+  was centred on the core (0.83% on VDD, 1.02% in the base).
+- The worst setup path is no longer the commit pick but ``scan_en`` into a
+  fabric register's SE pin, bounded by a maximum delay. The worst hold path
+  is an AHB-Lite address input at +9.9 ps, where the base's worst is a scan
+  input at +7.6 ps.
+- The repair put a clock inverter (``CKINVDCx20``) on five scan chains as a
+  rebuffer. The floorplan check's chain trace did not pass such cells and
+  reported the chains short until it was corrected (run r25); the scan
+  shift through the routed netlist passed throughout.

@@ -58,9 +58,32 @@ core cycle, and the fabric reset at a ``fab_clk`` edge. Nothing is judged and
 no record is taken before the first core reset has acted, because the outputs
 may start from any state in gate-level runs.
 
-The random generator is a 64-bit xorshift seeded from ``+seed``, so that both
-simulators draw the same stimulus. Bits 127 to 112 of every beat, and all of
-``ing_data`` between beats, carry random values.
+The random generator is a 64-bit xorshift seeded from ``+seed``. Both
+simulators start it from the same seed, but they do not draw the same
+stimulus in every test. In run r23, six of the twelve bench runs checked the
+same windows and records in the four-state simulator (``make
+bench-assertions``) as in the sign-off's bench in Verilator (run r22), and
+six did not:
+
+=================  ===========================  ===========================
+Test               Four-state simulator         Verilator
+=================  ===========================  ===========================
+``worst``          640 windows, 7,352 records   664 windows, 7,248 records
+``streams``        614 windows, 3,913 records   614 windows, 3,920 records
+``cor_random``     81 windows, 1,227 records    76 windows, 1,097 records
+``cor_hold``       167 windows, 1,586 records   167 windows, 1,572 records
+``random``, seed 1 80 windows, 1,066 records    133 windows, 1,661 records
+``random``, seed 2 115 windows, 1,466 records   116 windows, 1,399 records
+=================  ===========================  ===========================
+
+``workload``, ``overflow``, ``tags``, ``ahb``, ``core_reset`` and
+``fab_reset`` agree. The likely cause is the order in which the two
+simulators evaluate calls to the generator within one expression or time
+step, which the language leaves open. Each simulator's draw is checked in
+full against the model, so no result is lost, but a failure seen in one
+simulator cannot always be repeated in the other. The bench is not changed
+in release 1.3. Bits 127 to 112 of every beat, and all of ``ing_data``
+between beats, carry random values.
 
 Reference model
 ---------------

@@ -25,6 +25,15 @@ r14    0f71bcd  release [6]     +27.1     0      +9.2       0         0      8,9
 r15    aa22ed2  function [7]    n/a       n/a    n/a        n/a       n/a    n/a
 r16    7c08b23  release [8]     +27.1     0      +9.2       0         0      8,933 um²
 r17    e3a84ad  views [9]       n/a       n/a    n/a        n/a       n/a    n/a
+r18    [10]     global route    +28.1     0      +10.0      1         n/a    n/a
+r19    [10]     global route    +39.0     0      +10.4      1         n/a    n/a
+r20    [10]     global route    +32.1     0      +10.0      1         n/a    n/a
+r21    3bb46d2  global route,   +35.4     0      +10.0      0         n/a    n/a
+                routed repair   +43.0     0      +9.4
+r22    3bb46d2  GDS, sign-off   +55.4     0      +9.4       0         0      8,799 um²
+r23    f01a971  checks [11]     n/a       n/a    n/a        n/a       n/a    n/a
+r24    96fa974  GDS, sign-off   +83.8     0      +9.9       0         0      8,857 um²
+r25    58caeea  checks [12]     n/a       n/a    n/a        n/a       n/a    n/a
 =====  =======  ==============  ========  =====  =========  ========  =====  ==========
 
 [1] Before the clock tree, with ideal clocks. [2] An earlier netlist of the datapath, with the
@@ -40,11 +49,19 @@ are the speed grade's, and the base's and ECO revision's equal run r09's.
 [7] The function checks with the mutants after the boundary contention cases. [8] As [6], with
 the hand-off views of both modes built first and compared by ``rebuilt``; the layouts equal run
 r14's. [9] The views' correlation with the routed blocks and its self-test, on run r16's builds.
+[10] Attempt 1 of the compact derivative, with settings that were not committed (see
+:doc:`r21`). [11] The released levels' floorplan check logs against the previous check, and the
+bench's draws in the two simulators. [12] The compact derivative's project checks, the views'
+correlation on its views, and the released levels' check logs again.
 
 Run r08 is the ECO revision (``wfu_eco``) on the routed base of r07.
 Runs r10 to r13 are the 1 GHz speed grade (``wfu_1g``, core clock at 1.000 ns). Run r11's
 pins were the pin placer's own and differ from the base's pin map, so its layout is not
 delivered; run r13 is the speed grade that is signed off.
 
+Runs r18 to r25 are the compact derivative (``wfu_compact``, die 38,016 um²); r22 and r24 are
+its whole sign-off, r24 with ``--record``.
+
 Records: :doc:`r03`, :doc:`r05` (with r04), :doc:`r06`, :doc:`r07`, :doc:`r08`, :doc:`r09`,
-:doc:`r11` (with r10), :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16` (with r17).
+:doc:`r11` (with r10), :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16` (with r17),
+:doc:`r21` (with r18 to r20), :doc:`r24` (with r22, r23 and r25).
