@@ -389,8 +389,10 @@ spliced checks do (up to 12.1 ps here), but the scan group has the 5 ps
 tolerance. In the AHB-Lite group the address-phase inputs (``ahb_haddr``,
 ``ahb_hsize``, ``ahb_hwrite``) read 5.0 to 5.4 ps tighter at the typical
 and fast corners and up to 9.2 ps at the slow corner, where another port is
-the group's worst. Their cause was not found; these pins stand over the
-bank row, which no other level has. The tolerance and the check are left as
+the group's worst. Their cause was not found. The same group reads up to
+4.04 ps tighter in the other builds (run r17), so the derivative's figures
+are likely the same pessimism a little larger, on pins that stand over the
+bank row. The tolerance and the check are left as
 stated, and the miss is listed in the release notes.
 
 At most 0.24 ps is the view looser than the block. The slow functional

@@ -1,3 +1,96 @@
+Release 1.3
+===========
+
+Release 1.3 adds a compact derivative of the block, level ``wfu_compact``, to
+the three builds of release 1.2. It is the same RTL with the base
+constraints and targets in a die of 214.94 x 176.87 um (38,016 um², 82% of
+the base's) at 65% starting utilization, with its own outline, macro
+places, pin map and grid offsets. The plan's section Compact derivative
+gives the derivation, the two attempts and the review, and the integration
+notes its pins, budgets, insertion and IR share.
+
+==============  ====================================  ==========================  ==========
+Build           Built by                              Sign-off configuration      Die
+==============  ====================================  ==========================  ==========
+base            ``make final``                        ``signoff/wfu.toml``        46,350 um²
+ECO             ``make eco-revision``                 ``signoff/wfu_eco.toml``    46,350 um²
+speed grade     ``make wfu_1g``                       ``signoff/wfu_1g.toml``     46,350 um²
+compact         ``make wfu_compact``, from the        ``signoff/wfu_compact       38,016 um²
+                frozen RTL and the base's netlist     .toml``
+==============  ====================================  ==========================  ==========
+
+The floorplan and utilization checks now take each level's outline, ratio,
+insets, corridor, pin order, strap clearance and routed limit from its own
+settings. Their logs on the three released layouts are unchanged, and the
+three layouts keep release 1.2's DEF and netlists.
+
+Release run
+-----------
+
+The figures of release 1.3 come from run r26, ``make signoff`` from a clean
+checkout of commit 604ed63 with an empty build folder. It rebuilt the four
+builds and their views, ran the whole sign-off of the four levels, the
+project's checks and the release bars, in 3 h 43 min with a peak of 10.7 GB in one
+process, beside other work on the machine. The commits after 604ed63 correct
+the floorplan check's chain trace, add the derivative's floorplan picture and
+change documents and run records.
+
+=====================  ===============  ===============  ===============  ===============
+Run                    ``wfu``          ``wfu_eco``      ``wfu_1g``       ``wfu_compact``
+=====================  ===============  ===============  ===============  ===============
+whole sign-off         SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,
+                       31               32               32               31
+``--release``          SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,
+                       31               32               32               31
+project checks         pass             pass             pass             fail [1]
+=====================  ===============  ===============  ===============  ===============
+
+[1] The floorplan check's chain trace stopped at clock inverters on five
+chains of the derivative, so the rest of its checks did not run in this run,
+and the views' correlation failed on five of its group figures. With the
+trace corrected (commit 58caeea) the floorplan, clock, utilization, SLVT,
+scan shift and equivalence checks pass on the same layout (run r25).
+
+Not applicable: antenna (the kit has no antenna rules) and levels on every
+level, and frozen on ``wfu`` and ``wfu_compact``. The ``rebuilt`` check
+compared seven views of each level, ``faults`` planted three faults in each,
+and ``record`` passed against the figures of runs r07, r08, r13 and r24.
+The DEF and netlists of the base, the ECO revision and the speed grade have
+release 1.2's hashes, and the derivative's those of run r24. ``make
+signoff`` then exited non-zero, because a project check had failed.
+
+Listed misses and weaknesses
+----------------------------
+
+No limit of the specification is missed and the pending list is empty. One
+project check misses, and the weaknesses of release 1.2 below hold, with
+these additions:
+
+* The views' correlation fails on the compact derivative: five of its 84
+  group figures lie outside 5 ps, each with the view tighter than the block
+  (5.0 to 7.0 ps). One is the spliced ``scan_en`` setup check, which reads
+  tighter by the same mechanism as the resets' but falls under the scan
+  group's 5 ps tolerance. The others are AHB-Lite address-phase inputs,
+  whose pins stand over the bank row. Their cause was not found; the same
+  group reads up to 4.04 ps tighter in the other builds.
+* No ECO revision of the derivative exists. If the correction stream had to
+  move to the east half of the south edge, its pins would stand over the
+  matching banks, against the plan's pin clearance from macros.
+* 28 north pins of the derivative stand over syndrome banks and 22 within
+  4 um of a bank corner, allowed because the banks obstruct M1 to M4 only.
+* The engines have no region; the placer sets them, and two engines reach
+  their matching banks across 115 to 140 um.
+* The base's pin placer left twelve north pins within 0.2 um of an M5
+  strap. Only the derivative holds the strap clearance; the base, the ECO
+  revision and the speed grade route clean but are not held to it.
+* The two simulators draw different stimulus in six of the twelve bench
+  runs, although both start from the same seed (the verification document,
+  section Structure). The documents said otherwise until this release. The
+  bench is unchanged.
+* The floorplan check's chain trace did not pass clock inverters until the
+  derivative's repair put one on five chains. The released layouts have
+  none, and their scan shift checks were unaffected.
+
 Release 1.2
 ===========
 

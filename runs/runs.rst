@@ -34,6 +34,7 @@ r22    3bb46d2  GDS, sign-off   +55.4     0      +9.4       0         0      8,7
 r23    f01a971  checks [11]     n/a       n/a    n/a        n/a       n/a    n/a
 r24    96fa974  GDS, sign-off   +83.8     0      +9.9       0         0      8,857 um²
 r25    58caeea  checks [12]     n/a       n/a    n/a        n/a       n/a    n/a
+r26    604ed63  release [13]    +83.8     0      +9.9       0         0      8,857 um²
 =====  =======  ==============  ========  =====  =========  ========  =====  ==========
 
 [1] Before the clock tree, with ideal clocks. [2] An earlier netlist of the datapath, with the
@@ -52,7 +53,8 @@ r14's. [9] The views' correlation with the routed blocks and its self-test, on r
 [10] Attempt 1 of the compact derivative, with settings that were not committed (see
 :doc:`r21`). [11] The released levels' floorplan check logs against the previous check, and the
 bench's draws in the two simulators. [12] The compact derivative's project checks, the views'
-correlation on its views, and the released levels' check logs again.
+correlation on its views, and the released levels' check logs again. [13] The four levels; the
+figures are the derivative's, and the other levels' equal run r16's.
 
 Run r08 is the ECO revision (``wfu_eco``) on the routed base of r07.
 Runs r10 to r13 are the 1 GHz speed grade (``wfu_1g``, core clock at 1.000 ns). Run r11's
@@ -64,4 +66,4 @@ its whole sign-off, r24 with ``--record``.
 
 Records: :doc:`r03`, :doc:`r05` (with r04), :doc:`r06`, :doc:`r07`, :doc:`r08`, :doc:`r09`,
 :doc:`r11` (with r10), :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16` (with r17),
-:doc:`r21` (with r18 to r20), :doc:`r24` (with r22, r23 and r25).
+:doc:`r21` (with r18 to r20), :doc:`r24` (with r22, r23 and r25), :doc:`r26`.
