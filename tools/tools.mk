@@ -6,6 +6,9 @@ SYNTH_SCRIPT   := tools/synth.tcl
 # place and route; the stock flow takes it as OPENROAD_EXE
 OPENROAD_EXE   ?= /usr/local/bin/laypnr
 
+# timer settings of the views' sessions
+VIEWS_TOOL_TCL := tools/views.tcl
+
 # simulation
 SIM_EXE        ?= poppy
 SIM_OPTIONS    ?= --seed 1
