@@ -242,7 +242,7 @@ define views_recipe
 	  case $$corner in slow) libs="$(WFU_CELL_LIBS)";; typical) libs="$(WFU_TYPICAL_LIBS)";; fast) libs="$(WFU_FAST_LIBS)";; esac; \
 	  view=$(5)/wfu_$${mode}_$$corner; \
 	  MODE=$$mode CORNER=$$corner LIBS="$$libs $(WFU_SRAM_LIBS)" ODB=$(1) SDC=$(5)/wfu_$$mode.sdc \
-	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEWS=$(5) \
+	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEWS=$(5) VIEWS_TOOL_TCL="$(VIEWS_TOOL_TCL)" \
 	    $(OPENROAD_EXE) -exit -no_init -threads 8 $(FLOW_MK_DIR)/views.tcl > $(5)/$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(5)/$${mode}_$$corner.log; exit 1; }; \
 	  test -s $$view.lib || { echo "no timing view for $$mode at $$corner"; exit 1; }; \
@@ -271,10 +271,15 @@ views-base: final
 
 # Correlation of the timing views with the routed block. For each build, mode and corner, the
 # worst setup and hold slack of each port group from the view in a parent netlist must agree
-# with the block's own, within the tolerance in ps. The reset group's setup is taken from an
-# ideal-clock model (see the views recipe) and may read up to its own tolerance tighter.
+# with the block's own. A figure may read up to VIEWS_TOLERANCE_PS tighter in the view and up to
+# VIEWS_LOOSER_PS looser, since a looser view hides a miss from the parent. The setup checks
+# that the view takes from its ideal-clock model (VIEWS_IDEAL_CHECKS) have rows of their own and
+# may read up to VIEWS_IDEAL_TOLERANCE_PS tighter: their setup time is looked up at a clock slew
+# of zero, and views-ideal-bound derives that bound from the flops' tables and the runs' clock
+# slews, and fails where it no longer covers them.
 VIEWS_TOLERANCE_PS       ?= 5
-VIEWS_RESET_TOLERANCE_PS ?= 15
+VIEWS_LOOSER_PS          ?= 0.3
+VIEWS_IDEAL_TOLERANCE_PS ?= 18.5
 VIEWS_CORRELATION_LEVELS ?= wfu wfu_eco wfu_1g wfu_compact
 VIEWS_CORRELATION_JOBS   ?= 2
 VIEWS_SELFTEST_SWAP      ?= wfu:func:slow:fast
@@ -284,6 +289,13 @@ views_runs = for level in $(1); do for mode in func shift; do for corner in slow
   view=$$corner; test "$$level:$$mode:$$corner" = "$(word 1,$(subst :, ,$(2))):$(word 2,$(subst :, ,$(2))):$(word 3,$(subst :, ,$(2)))" \
     && view=$(word 4,$(subst :, ,$(2))); echo $$level $$mode $$corner $$view; done; done; done
 
+views_correlation_check = $(PYTHON_EXE) scripts/views_correlation.py --tolerance $(VIEWS_TOLERANCE_PS) \
+  --ideal-tolerance $(VIEWS_IDEAL_TOLERANCE_PS) --looser $(VIEWS_LOOSER_PS) --ideal-checks "$(VIEWS_IDEAL_CHECKS)"
+
+sequential_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(lib)))
+views_ideal_bound = $(PYTHON_EXE) scripts/views_ideal_bound.py --bound $(1) --slow $(call sequential_libs,$(WFU_CELL_LIBS)) \
+  --typical $(call sequential_libs,$(WFU_TYPICAL_LIBS)) --fast $(call sequential_libs,$(WFU_FAST_LIBS))
+
 # $(1) levels, $(2) swap, $(3) folder name under each build
 define views_correlation_recipe
 	@for level in $(1); do test -s build/$$level/views/wfu.v || { echo "FAIL no views of $$level: run make views"; exit 1; }; done
@@ -292,13 +304,16 @@ define views_correlation_recipe
 	  case $$corner in slow) libs="$(WFU_CELL_LIBS)";; typical) libs="$(WFU_TYPICAL_LIBS)";; fast) libs="$(WFU_FAST_LIBS)";; esac; \
 	  rm -rf $$run && mkdir -p $$run; \
 	  RUN=$$run SIDE=block LIBS="$$libs $(WFU_SRAM_LIBS)" VIEWS=build/$$level/views SDC=build/$$level/views/wfu_$$mode.sdc \
+	    IDEAL_CHECKS="$(VIEWS_IDEAL_CHECKS)" \
 	    timeout 900 $(STA) -no_init -no_splash -threads 3 -exit scripts/views_correlation.tcl > $$run/block.log 2>&1 \
-	  && RUN=$$run SIDE=view LIBS="$$libs" VIEW_LIB=build/$$level/views/wfu_$${mode}_$$view.lib \
+	  && RUN=$$run SIDE=view LIBS="$$libs" VIEW_LIB=build/$$level/views/wfu_$${mode}_$$view.lib IDEAL_CHECKS="$(VIEWS_IDEAL_CHECKS)" \
 	    timeout 300 $(STA) -no_init -no_splash -threads 3 -exit scripts/views_correlation.tcl > $$run/view.log 2>&1 \
 	  || echo "FAIL $$level $$mode $$corner: the timing session stopped, see $$run"' | tee build/views_correlation_$(3).log
-	set -o pipefail; $(PYTHON_EXE) scripts/views_correlation.py --tolerance $(VIEWS_TOLERANCE_PS) --reset-tolerance $(VIEWS_RESET_TOLERANCE_PS) \
+	set -o pipefail; $(views_correlation_check) \
 	  $$($(call views_runs,$(1),$(2)) | awk '{ print "build/" $$1 "/$(3)/" $$2 "_" $$3 }') | tee build/$(3).txt
 	@! grep -q "^FAIL" build/views_correlation_$(3).log
+	set -o pipefail; $(call views_ideal_bound,$(VIEWS_IDEAL_TOLERANCE_PS)) \
+	  --runs $$($(call views_runs,$(1),$(2)) | awk '{ print "build/" $$1 "/$(3)/" $$2 "_" $$3 }') | tee build/$(3)_ideal_bound.txt
 endef
 
 STA ?= sta
@@ -307,7 +322,20 @@ STA ?= sta
 views-correlation:
 	$(call views_correlation_recipe,$(VIEWS_CORRELATION_LEVELS),none:none:none:none,correlation)
 
-# the same check with the base's fast functional view read in place of its slow one must fail
+# The same check with the base's fast functional view read in place of its slow one must fail.
+# Then the rules alone, on copies of the base's slow functional run whose view figure of one
+# row is set against the block's: a group 5.1 ps tighter, a group and a spliced check 0.4 ps
+# looser, and a spliced check 18.6 ps tighter must each fail, the unchanged copy must pass, and
+# the spliced-check bound must fail at 10 ps.
+VIEWS_SELFTEST_DIR := build/views_selftest
+views_selftest_case = mkdir -p $(VIEWS_SELFTEST_DIR)/$(1)/wfu/correlation/func_slow \
+  && cp build/wfu/correlation/func_slow/block.txt $(VIEWS_SELFTEST_DIR)/$(1)/wfu/correlation/func_slow/ \
+  && awk -v row="$(2)" -v change="$(3)" 'FNR == NR { block[$$1] = $$2; next } \
+    $$1 == row { $$2 = sprintf("%.2f", block[row] + change) } { print }' \
+    build/wfu/correlation/func_slow/block.txt build/wfu/correlation/func_slow/view.txt \
+    > $(VIEWS_SELFTEST_DIR)/$(1)/wfu/correlation/func_slow/view.txt \
+  && $(views_correlation_check) $(VIEWS_SELFTEST_DIR)/$(1)/wfu/correlation/func_slow > $(VIEWS_SELFTEST_DIR)/$(1).log
+
 views-correlation-selftest:
 	@if $(MAKE) --no-print-directory views-correlation-swap > build/views_correlation_selftest.log 2>&1; then \
 	  echo "FAIL the correlation passed with the fast view in place of the slow one"; exit 1; fi
@@ -315,6 +343,25 @@ views-correlation-selftest:
 	@grep -q "^wfu .*func .*slow .*FAIL" build/views_correlation_selftest.log \
 	  || { echo "FAIL the swapped view was not the one reported"; exit 1; }
 	@echo "PASS the correlation fails with the fast view in place of the slow one"
+	@test -s build/wfu/correlation/func_slow/view.txt || { echo "FAIL no correlation run of wfu to copy"; exit 1; }
+	@rm -rf $(VIEWS_SELFTEST_DIR)
+	@$(call views_selftest_case,unchanged,none,0) || { echo "FAIL the unchanged copy did not pass"; exit 1; }
+	@for case in tighter:ingest:-5.1 looser:ahb:0.4 ideal_looser:ideal:scan_en:0.4 ideal_tighter:ideal:core_rst_n:-18.6; do \
+	  name=$${case%%:*}; rest=$${case#*:}; row=$${rest%:*}; change=$${rest##*:}; \
+	  if $(call views_selftest_case,$$name,$$row,$$change); then echo "FAIL $$row $$change ps passed"; exit 1; fi; \
+	  grep "FAIL" $(VIEWS_SELFTEST_DIR)/$$name.log | head -2; \
+	  grep -q "^wfu .* $$row .*FAIL" $(VIEWS_SELFTEST_DIR)/$$name.log || { echo "FAIL $$row was not the row reported"; exit 1; }; \
+	done
+	@if $(call views_ideal_bound,10) --runs build/wfu/correlation/func_slow build/wfu/correlation/func_typical build/wfu/correlation/func_fast \
+	  > $(VIEWS_SELFTEST_DIR)/bound.log; then echo "FAIL the spliced-check bound passed at 10 ps"; exit 1; fi
+	@tail -1 $(VIEWS_SELFTEST_DIR)/bound.log
+	@echo "PASS the correlation fails on each rule's bad input"
+
+# a probe: the same with INPUT_SLEW (ps) set in the environment, in a folder of its own
+.PHONY: views-correlation-probe
+views-correlation-probe:
+	@test -n "$(INPUT_SLEW)" || { echo "FAIL set INPUT_SLEW"; exit 1; }
+	$(call views_correlation_recipe,$(VIEWS_CORRELATION_LEVELS),none:none:none:none,correlation_slew$(INPUT_SLEW))
 
 .PHONY: views-correlation-swap
 views-correlation-swap:

@@ -5,6 +5,7 @@ read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+if {$::env(VIEWS_TOOL_TCL) ne ""} { source $::env(VIEWS_TOOL_TCL) }
 
 # the kit has one rule set, so every corner gets the same parasitics
 define_process_corner -ext_model_index 0 X

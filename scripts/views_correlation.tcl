@@ -12,22 +12,67 @@ set groups {
   reset      {core_rst_n fab_rst_n}
 }
 
+# setup checks that the view takes from its ideal-clock model (IDEAL_CHECKS, port:clock); each
+# is judged on a row of its own and left out of its port group
+set ideal_checks {}
+foreach pair $::env(IDEAL_CHECKS) {
+  lassign [split $pair :] port clock
+  dict set ideal_checks $port $clock
+}
+
+proc path_slack {arguments} {
+  set worst ""
+  foreach path [find_timing_paths {*}$arguments -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
 # The slack of a port's own vertex is that of its worst path. A search from the inputs with
-# find_timing_paths does not end where an input reaches a clock gate.
+# find_timing_paths does not end where an input reaches a clock gate, so a search through the
+# port to each clock serves only where a spliced check must be left out.
 proc worst_slack {ports side} {
   set worst ""
   foreach port [get_ports -quiet $ports] {
-    if {[get_full_name $port] in $::constant_ports} { continue }
+    set name [get_full_name $port]
+    if {$name in $::constant_ports} { continue }
     # an input that reaches no register or output (an unread bit) has no path to judge
     if {[get_property $port direction] eq "input"} {
       if {![llength [get_fanout -from $port -endpoints_only -flat]]} { continue }
     } elseif {![llength [get_fanin -to $port -startpoints_only -flat]]} { continue }
-    set slack [get_property $port slack_$side]
+    if {$side eq "max" && [dict exists $::ideal_checks $name]} {
+      set slack ""
+      foreach clock [get_clocks *] {
+        if {[get_full_name $clock] eq [dict get $::ideal_checks $name]} { continue }
+        set clock_slack [path_slack [list -through $port -to $clock]]
+        if {$clock_slack ne "" && ($slack eq "" || $clock_slack < $slack)} { set slack $clock_slack }
+      }
+    } else {
+      set slack [get_property $port slack_$side]
+    }
     if {$slack eq "" || [string is alpha $slack] || abs($slack) > 1e20} { continue }
     if {$worst eq "" || $slack < $worst} { set worst $slack }
   }
   if {$worst eq ""} { return none }
   return [format %.2f $worst]
+}
+
+proc spliced_slack {port clock} {
+  if {$port in $::constant_ports} { return none }
+  set slack [path_slack [list -through [get_ports $port] -to [get_clocks $clock]]]
+  if {$slack eq "" || abs($slack) > 1e20} { return none }
+  return [format %.2f $slack]
+}
+
+# INPUT_SLEW (ps), for a probe only: the same transition at every data input on both sides, to
+# time the view between its table's index points
+proc input_slew_probe {} {
+  if {![info exists ::env(INPUT_SLEW)]} { return }
+  set clock_ports [get_full_name [get_ports {core_clk fab_clk}]]
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} { set_input_transition $::env(INPUT_SLEW) $port }
+  }
 }
 
 set ::constant_ports {}
@@ -43,6 +88,7 @@ if {$::env(SIDE) eq "block"} {
   # a load that the constraints set after the parasitics counts only once they are read again
   read_spef $::env(VIEWS)/wfu.spef
   write_sdc -no_timestamp $run/block.sdc
+  input_slew_probe
 
   # With scan_en held at 1 the timer passes no edge through a clock gate whose SE is then
   # constant, and leaves the registers behind it untimed. Hold the flops' SE pins instead and
@@ -130,6 +176,7 @@ if {$::env(SIDE) eq "block"} {
   # The view's arcs count from its clock pin with the tree inside. With ideal clocks the timer
   # takes the tree again from the clock tree path groups, about 200 ps at the slow corner.
   set_propagated_clock [all_clocks]
+  input_slew_probe
 }
 
 set out [open $run/$::env(SIDE).txt w]
@@ -137,4 +184,22 @@ foreach {group ports} $groups {
   if {![llength [get_ports -quiet $ports]]} { error "port group $group matches no port" }
   puts $out [format "%s %s %s" $group [worst_slack $ports max] [worst_slack $ports min]]
 }
+dict for {port clock} $ideal_checks {
+  puts $out [format "ideal:%s %s none" $port [spliced_slack $port $clock]]
+}
 close $out
+
+# the largest clock slew at a register's or macro's clock pin, for the bound of the spliced checks
+if {$::env(SIDE) eq "block"} {
+  set largest 0
+  foreach pin [all_registers -clock_pins] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew ne "" && $slew > $largest} { set largest $slew }
+    }
+  }
+  if {$largest == 0} { error "no clock slew at the registers" }
+  set notes [open $run/clock_slew.txt w]
+  puts $notes [format %.2f $largest]
+  close $notes
+}
