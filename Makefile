@@ -18,15 +18,18 @@ all: place
 
 # the checks that run on every landing
 ci: signoff-function place flow-check floorplan-check equivalence-ci signoff-early scan-shift reset-xcheck \
-  bench-assertions proof proof-selftest wfu_1g-ci wfu_compact-ci
+  bench-assertions bench-compare bench-compare-selftest proof proof-selftest wfu_1g-ci wfu_compact-ci
 
 test: ci
 
+# the bench's logs stay in a folder of their own for bench-compare, since each run empties its own
+FUNCTION_OUT := build/signoff/wfu_function
+
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(FUNCTION_OUT)
 
 signoff-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
 
 signoff-early: $(WFU_PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(WFU_PLACED_DEF)

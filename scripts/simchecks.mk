@@ -8,7 +8,7 @@ VERILATOR     ?= verilator
 SIM_MODELS    := sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeram7_256x32.v sim/ICGx2_ASAP7_75t_R.v
 
 .PHONY: simchecks scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest bench-assertions \
-  bench-assertions-selftest
+  bench-assertions-selftest bench-compare bench-compare-selftest
 
 simchecks: scan-shift reset-xcheck bench-assertions
 
@@ -151,6 +151,18 @@ CONTENTION_TABLE = FNR == 1 { run = FILENAME; sub(/.*\//, "", run); sub(/\.log$$
         printf "%-20s", "total"; for (b = 1; b <= 4; b++) printf " %6d", total["b" b]; printf " %6d", total["mixed"]; \
         for (p = 1; p <= 6; p++) printf " %6d", total["p" p]; printf " %4d\n", total["wait"] }
 
+# the same by side of the boundary: both requests left, both right, or one of each (across), for
+# the bank and for each pair of engines as left/right/across
+CONTENTION_SIDES = FNR == 1 { run = FILENAME; sub(/.*\//, "", run); sub(/\.log$$/, "", run); runs[++count] = run } \
+  /^CONTENTION sides/ { side[run, "l"] = $$4; side[run, "r"] = $$6; side[run, "x"] = $$8 } \
+  /^CONTENTION side_engines/ { pair[run, $$3 $$4] = $$6 "/" $$8 "/" $$10 } \
+  END { printf "%-20s %6s %6s %6s %12s %12s %12s %12s %12s %12s\n", "sides", "left", "right", "across", \
+          "e0e1", "e0e2", "e0e3", "e1e2", "e1e3", "e2e3"; \
+        split("01 02 03 12 13 23", pairs, " "); \
+        for (i = 1; i <= count; i++) { \
+          run = runs[i]; printf "%-20s %6d %6d %6d", run, side[run, "l"], side[run, "r"], side[run, "x"]; \
+          for (p = 1; p <= 6; p++) printf " %12s", pair[run, pairs[p]]; printf "\n" } }
+
 # A run passes with exit status 0, BENCH PASS, no BENCH FAIL and no failed assertion, and with
 # the closing count of every rule, which shows that the checkers were bound and the run ended.
 # A rule whose condition never held in any run fails the target.
@@ -185,6 +197,8 @@ bench-assertions:
 	  $(ASSERT_DIR)/*.log | LC_ALL=C sort | tee $(ASSERT_DIR)/counts.txt; \
 	awk '$(CONTENTION_TABLE)' $$(awk -v dir=$(ASSERT_DIR) '{ print dir "/" $$1 ".log" }' $(ASSERT_DIR)/runs.txt) \
 	  | tee $(ASSERT_DIR)/contention.txt; \
+	awk '$(CONTENTION_SIDES)' $$(awk -v dir=$(ASSERT_DIR) '{ print dir "/" $$1 ".log" }' $(ASSERT_DIR)/runs.txt) \
+	  | tee $(ASSERT_DIR)/contention_sides.txt; \
 	for rule in $(ASSERT_RULES); do \
 	  awk -v rule=$$rule '$$1 == rule && $$6 > 0 { found = 1 } END { exit !found }' $(ASSERT_DIR)/counts.txt \
 	    || { echo "FAIL bench-assertions: the condition of $$rule never held"; failed=$$((failed + 1)); }; \
@@ -222,3 +236,38 @@ bench-assertions-selftest:
 	done; \
 	if [ $$failed = 0 ]; then echo "PASS bench-assertions self-test"; \
 	else echo "FAIL bench-assertions self-test: $$failed faults not found"; exit 1; fi
+
+# The STIMULUS line of every bench run, from the logs of bench-assertions and of the sign-off's
+# bench in Verilator (make bench or make signoff-function), must agree. Nothing is simulated here,
+# so both must have run first, from the same sources.
+SIGNOFF_BENCH_DIR ?= build/signoff/wfu_function/bench
+
+bench-compare:
+	$(PYTHON_EXE) scripts/bench_compare.py design.json $(ASSERT_DIR) $(SIGNOFF_BENCH_DIR)
+
+# The same comparison must pass on copies of the logs, and fail on copies with one digest changed,
+# with one run's log missing and with one line cut short.
+COMPARE_SELFTEST_DIR := $(SIMCHECKS_DIR)/bench_compare_selftest
+
+bench-compare-selftest:
+	@rm -rf $(COMPARE_SELFTEST_DIR); failed=0; \
+	for case in copy:PASS digest:'differ in digest' missing:'no log' cut:'field digest missing'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; dir=$(COMPARE_SELFTEST_DIR)/$$name; mkdir -p $$dir; \
+	  cp $(ASSERT_DIR)/*.log $$dir/ || exit 1; log=$$(ls $$dir/*.log | head -1); \
+	  case $$name in \
+	    digest) awk '/^STIMULUS/ { d = substr($$NF, 8); i = index("0123456789abcdef", substr(d, 16, 1)); \
+	      $$NF = "digest=" substr(d, 1, 15) substr("123456789abcdef0", i, 1) } { print }' $$log > $$log.new \
+	      && mv $$log.new $$log ;; \
+	    missing) rm $$log ;; \
+	    cut) sed -i -E 's/^(STIMULUS .*) digest=.*/\1/' $$log ;; \
+	  esac; \
+	  $(PYTHON_EXE) scripts/bench_compare.py design.json $$dir $(SIGNOFF_BENCH_DIR) > $$dir/compare.log 2>&1; \
+	  status=$$?; \
+	  if [ $$name = copy ] && { [ $$status != 0 ] || ! grep -q '^PASS' $$dir/compare.log; }; then \
+	    echo "FAIL copy: the unchanged logs do not compare, see $$dir/compare.log"; failed=$$((failed + 1)); \
+	  elif [ $$name != copy ] && { [ $$status = 0 ] || ! grep -q "^FAIL.*$$expected" $$dir/compare.log; }; then \
+	    echo "FAIL $$name: no failure with '$$expected', see $$dir/compare.log"; failed=$$((failed + 1)); \
+	  else echo "ok   $$name ($$(basename $$log)): $$(grep -m1 -E "^(FAIL|PASS).*$$expected" $$dir/compare.log)"; fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "PASS bench-compare self-test"; \
+	else echo "FAIL bench-compare self-test: $$failed cases"; exit 1; fi
