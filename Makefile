@@ -51,7 +51,23 @@ signoff: final eco-revision wfu_1g-final wfu_compact-final views
 	@test ! -f build/project_checks.failed || { echo "FAIL project-checks: see the output above"; exit 1; }
 
 project-checks: routed-checks routed-checks-selftest equivalence eco-checks eco-equivalence wfu_1g-checks \
-  wfu_compact-checks views-correlation views-correlation-selftest
+  wfu_compact-checks views-correlation views-correlation-selftest clock-cells-check clock-cells-check-selftest
+
+# Clock inverters on data nets, by layout. The four released layouts keep the counts that they
+# were released with; a layout built after release 1.4 is allowed none.
+CLOCK_CELLS_ALLOWED := build/wfu/final/final.def:0 build/wfu_eco/final/final.def:0 \
+  build/wfu_1g/final/final.def:1 build/wfu_compact/final/final.def:37
+
+.PHONY: clock-cells-check clock-cells-check-selftest
+clock-cells-check:
+	set -o pipefail; $(PYTHON_EXE) scripts/count_clock_cells.py $(CLOCK_CELLS_ALLOWED) | tee build/clock_cells.txt | grep -v "^  "
+
+# the derivative's layout held to none must fail
+clock-cells-check-selftest:
+	@if $(PYTHON_EXE) scripts/count_clock_cells.py build/wfu_compact/final/final.def:0 > build/clock_cells_selftest.txt; then \
+	  echo "FAIL the clock-cell check passed the derivative with none allowed"; exit 1; fi
+	@grep "^FAIL" build/clock_cells_selftest.txt
+	@echo "PASS the clock-cell check fails on a layout over its count"
 
 release:
 	$(SIGNOFF) run $(CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/wfu_release
