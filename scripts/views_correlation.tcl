@@ -69,9 +69,8 @@ proc spliced_slack {port clock} {
 # time the view between its table's index points
 proc input_slew_probe {} {
   if {![info exists ::env(INPUT_SLEW)]} { return }
-  set clock_ports [get_full_name [get_ports {core_clk fab_clk}]]
   foreach port [all_inputs] {
-    if {[get_full_name $port] ni $clock_ports} { set_input_transition $::env(INPUT_SLEW) $port }
+    if {[get_full_name $port] ni {core_clk fab_clk}} { set_input_transition $::env(INPUT_SLEW) $port }
   }
 }
 
