@@ -350,65 +350,85 @@ each port budget counted from the parent's clock port. A budget that the
 block counts from a reference register's clock arrival is moved by that
 arrival (late for maximum delays, early for minimum ones), as a parent does
 whose registers are balanced to the block's insertion. Both sides report the
-worst setup and hold slack of each port group, and each difference must lie
-within 5 ps. The reset group's setup check is taken from the ideal-clock
-model (above) and may read up to 15 ps tighter. Ports that reach no
-register (the unread bits) and ports held by case analysis are left out on
-both sides. A missing file, a session that stops or a group without a slack
-fails the check.
+worst setup and hold slack of each port group. The three spliced setup
+checks (``scan_en`` to ``fab_clk``, ``core_rst_n`` and ``fab_rst_n`` to
+``core_clk``) have rows of their own and are left out of their groups. Ports
+that reach no register (the unread bits) and ports held by case analysis are
+left out on both sides. A missing file, a session that stops or a row without
+a slack fails the check.
+
+=============================  ==========  ===========================================
+Difference, view minus block   Bound       Mechanism
+=============================  ==========  ===========================================
+tighter, a check that the      5 ps        The model's own arcs. Measured up to
+model writes                               0.85 ps (run r27).
+tighter, a spliced             18.5 ps     The ideal-clock model looks the capture
+ideal-clock check                          register's setup time up at a clock slew of
+                                           zero, the block at the slew of its tree.
+                                           The flops' tables give up to 18.42 ps
+                                           between zero and the runs' largest
+                                           clock-pin slew (45.80 ps at the slow
+                                           corner). ``make views-correlation``
+                                           derives this again from each run's slews
+                                           and fails if it exceeds the bound.
+                                           Measured up to 16.27 ps.
+looser, any row                0.3 ps      A looser view hides a miss from the parent.
+                                           Measured up to 0.24 ps.
+=============================  ==========  ===========================================
+
+Ideal clocks on the block side, with the parent's numeric port delays,
+reproduce each spliced figure to 0.02 ps, so the bound covers the whole
+difference. The views are written with the layout tool's joint-input
+treatment off (tools/README.rst), because the sign-off's timer takes the
+inputs of a gate that one net drives one at a time. With it on, cells whose
+inputs share a net were up to 3.5 ps slower each, and the AHB-Lite
+address-phase inputs read up to 7.4 ps tighter (run r27).
 
 In shift mode the timer passes no clock edge through a clock gate whose SE
 pin is held at 1, so the registers behind the gates would be untimed on the
 block side. The block side therefore holds the flops' SE pins at the mode's
 value and leaves the gates' SE pins free.
 
-Every group of the 18 runs agreed in run r17 (``make views-correlation`` of
-commit e3a84ad on the builds and views of release run r16, 16 min on 6
-threads beside other work). The differences, view minus block
-over all builds, modes and corners, in ps:
+Every row of the 24 runs agreed in run r27 (commit 182c66e, builds of
+release 1.3, views rewritten). The differences over all builds, modes and
+corners, in ps:
 
-=============  ================  ================
-Group          Setup             Hold
-=============  ================  ================
-ingest         -0.40 to -0.14    -1.20 to -0.27
-``ing_ready``  -0.76 to -0.34    -0.16 to 0.00
-correction     -3.71 to 0.00     -0.23 to -0.03
-AHB-Lite       -4.04 to -0.44    -0.61 to -0.06
-``irq``        -0.21 to -0.03    -0.07 to +0.03
-scan           -0.08 to +0.24    -0.15 to +0.12
-resets         -13.00 to +0.04   -0.12 to +0.02
-=============  ================  ================
+=====================  ================  ================
+Row                    Setup             Hold
+=====================  ================  ================
+ingest                 -0.16 to +0.06    -0.14 to +0.18
+``ing_ready``          -0.85 to -0.13    -0.40 to +0.06
+correction             -0.43 to +0.01    -0.10 to +0.10
+AHB-Lite               -0.81 to -0.01    -0.01 to +0.03
+``irq``                -0.21 to -0.03    -0.07 to +0.03
+scan                   -0.08 to +0.24    -0.15 to +0.12
+resets                 -0.04 to +0.04    -0.03 to +0.03
+spliced ``core_rst_n``  -13.00 to -3.39   none
+spliced ``fab_rst_n``   -16.27 to -5.79   none
+spliced ``scan_en``     -7.04 to -1.33    none
+=====================  ================  ================
 
-On the compact derivative's views (run r24, checked in run r25) the check
-fails: five of its 84 group figures lie outside 5 ps, every one with the
-view tighter than the block, so a parent reading the view is pessimistic
-there. In the scan group at the slow corner of the functional mode the
-worst port is ``scan_en``, whose setup into the fabric registers is one of
-the spliced ideal-clock checks and reads 7.0 ps tighter, as the resets'
-spliced checks do (up to 12.1 ps here), but the scan group has the 5 ps
-tolerance. In the AHB-Lite group the address-phase inputs (``ahb_haddr``,
-``ahb_hsize``, ``ahb_hwrite``) read 5.0 to 5.4 ps tighter at the typical
-and fast corners and up to 9.2 ps at the slow corner, where another port is
-the group's worst. Their cause was not found. The same group reads up to
-4.04 ps tighter in the other builds (run r17), so the derivative's figures
-are likely the same pessimism a little larger, on pins that stand over the
-bank row. The tolerance and the check are left as
-stated, and the miss is listed in the release notes.
-
-At most 0.24 ps is the view looser than the block. The slow functional
-figures of the base are below.
-
-=============  ==============  ==============  ==============  ==============
-Group          Setup, block    Setup, view     Hold, block     Hold, view
-=============  ==============  ==============  ==============  ==============
-ingest         114.11          113.77          45.65           44.93
-``ing_ready``  218.50          217.96          312.52          312.42
-correction     161.02          160.64          63.57           63.44
-AHB-Lite       496.68          492.64          31.94           31.38
-``irq``        776.95          776.74          127.12          127.15
-scan           171.46          171.46          6.51            6.49
-resets         310.17          300.18          59.03           58.91
-=============  ==============  ==============  ==============  ==============
+The check runs at the views' own condition, with no input transition at the
+ports. A probe with 30 ps at every input, between two index points of the
+model, read two scan rows 0.32 and 0.34 ps looser (run r27). A parent that
+drives the ports with a real slew should allow about 0.1 ps more.
 
 ``make views-correlation-selftest`` reads the base's fast functional view in
-place of its slow one and must fail on that run.
+place of its slow one and must fail on that run. It then sets one view
+figure of the base's slow functional run against the block's and must fail
+on each bound: a group 5.1 ps tighter, a group and a spliced check 0.4 ps
+looser, and a spliced check 18.6 ps tighter. The bound's derivation must
+fail at 10 ps.
+
+Clock-tree cells
+~~~~~~~~~~~~~~~~
+
+The kit's clock inverters (``CKINVDC*``) belong to the clock tree. The
+flow's don't-use list leaves them free for signal repair, which put 37 on
+data nets of the compact derivative (five of them on scan chains) and one on
+the speed grade. On a data net such a cell has a high input capacitance, and
+it can mislead a trace that stops at clock cells. A layout built after
+release 1.4 must have none on data nets, and its flow puts them on the
+don't-use list of repair. ``make clock-cells-check`` holds each layout to
+its count (0, 0, 1 and 37 for the four layouts of release 1.3, none for a new
+one). The four released layouts are not rebuilt for it.

@@ -1,3 +1,54 @@
+Release 1.4, not yet cut
+========================
+
+Release 1.4 is a maintenance release of the four builds of release 1.3. The
+RTL, constraints, layout flow and layouts are unchanged. Its changes are on
+main from commit b3f6405 to 182c66e, with documents after them. The release
+run (a clean-checkout ``make signoff``) has not been made, so the release is
+not cut and release 1.3 stays the signed-off one.
+
+* The timing views are written with the layout tool's joint-input treatment
+  off, as the sign-off's timer times gates whose inputs share a net. The
+  views' correlation judges the three spliced ideal-clock setup checks on
+  rows of their own, with a bound of 18.5 ps derived from the flops' setup
+  tables, and every row against a looser bound of 0.3 ps. It passes on all
+  four builds (run r27). The integration notes, section Correlation of the
+  views, give each bound with its mechanism.
+* The bench draws the same stimulus in both simulators in all twelve runs,
+  and ``make bench-compare`` checks that in CI. The boundary contention
+  cases cross on the left as well as the right. No bench figure moved:
+  ``bench_window_cycles`` 285, ``bench_stall_cycles`` 0, power on the
+  workload 73.491 mW on the base. Coverage is 100% of lines and branches,
+  and mutants 96.7% and 90.0% with the same three survivors (run r28).
+* ``make clock-cells-check`` counts the kit's clock inverters on data nets
+  and holds a later layout to none.
+
+Listed misses and weaknesses
+----------------------------
+
+The weaknesses of release 1.3 below hold, with these changes:
+
+* Not done: the release run. A clean-checkout ``make signoff`` of this code
+  has not been run, so SIGNOFF PASS, the release bars, ``record`` and
+  ``rebuilt`` have not been seen on the rewritten views and the changed
+  bench in one run. Each part was run on its own (runs r27 and r28).
+* The released layouts carry clock inverters on data nets: none in the base
+  and the ECO revision, 1 in the speed grade, 37 in the compact derivative.
+  They are not rebuilt for it.
+* Between the model's index points the views read up to 0.34 ps looser than
+  the block at a 30 ps input transition (run r27). The check runs with no
+  input transition, where no row reads more than 0.24 ps looser.
+* The spliced ideal-clock checks read up to 16.27 ps tighter than the block,
+  within their derived bound. A parent that times them sees that
+  pessimism.
+* In ``worst`` a left and a right request never meet on one boundary bank,
+  and engines 0 and 3 meet on the left in 16 cycles only.
+* The bench moves its test thread half a picosecond off the clock edges,
+  partly to work round Verilator's truncation of ``$realtime`` inside an
+  expression.
+* The difference between the simulators' draws, listed for release 1.3, is
+  closed.
+
 Release 1.3
 ===========
 

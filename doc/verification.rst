@@ -59,31 +59,25 @@ no record is taken before the first core reset has acted, because the outputs
 may start from any state in gate-level runs.
 
 The random generator is a 64-bit xorshift seeded from ``+seed``. Both
-simulators start it from the same seed, but they do not draw the same
-stimulus in every test. In run r23, six of the twelve bench runs checked the
-same windows and records in the four-state simulator (``make
-bench-assertions``) as in the sign-off's bench in Verilator (run r22), and
-six did not:
+simulators draw the same stimulus in every test. Each call of the generator
+is a statement of its own, because the language leaves the order of calls
+within one expression or argument list open. Verilator takes them from right
+to left, and the four-state simulator from left to right. The ingest fill
+values and the register polling have generators of their own. After every
+wait the test thread moves half a picosecond off the clock edges, which
+fall on whole picoseconds. This avoids sharing a time step with the edge
+processes, whose order each simulator chooses for itself. Bits 127 to 112 of
+every beat, and all of ``ing_data`` between beats, carry random values.
 
-=================  ===========================  ===========================
-Test               Four-state simulator         Verilator
-=================  ===========================  ===========================
-``worst``          640 windows, 7,352 records   664 windows, 7,248 records
-``streams``        614 windows, 3,913 records   614 windows, 3,920 records
-``cor_random``     81 windows, 1,227 records    76 windows, 1,097 records
-``cor_hold``       167 windows, 1,586 records   167 windows, 1,572 records
-``random``, seed 1 80 windows, 1,066 records    133 windows, 1,661 records
-``random``, seed 2 115 windows, 1,466 records   116 windows, 1,399 records
-=================  ===========================  ===========================
-
-``workload``, ``overflow``, ``tags``, ``ahb``, ``core_reset`` and
-``fab_reset`` agree. The likely cause is the order in which the two
-simulators evaluate calls to the generator within one expression or time
-step, which the language leaves open. Each simulator's draw is checked in
-full against the model, so no result is lost, but a failure seen in one
-simulator cannot always be repeated in the other. The bench is not changed
-in release 1.3. Bits 127 to 112 of every beat, and all of ``ing_data``
-between beats, carry random values.
+At its end every run prints a ``STIMULUS`` line with the windows and records
+checked, the clock edges and a 64-bit digest of the values driven at the
+ports on each edge. ``make bench-compare`` compares the line of each of the
+twelve runs between the four-state simulator's logs (``make
+bench-assertions``) and the sign-off's bench in Verilator (``make bench`` or
+``make signoff-function``), and fails on any difference, a missing run or a
+line it cannot read. It runs in CI, and its self-test fails on a changed
+digest, a missing run and a cut line. The windows and records of each run
+are in run r27.
 
 Reference model
 ---------------
@@ -214,10 +208,10 @@ Boundary contention
 ~~~~~~~~~~~~~~~~~~~
 
 The last part of ``worst`` keeps the boundary banks contended for long
-stretches. The sign-off's bench takes at most twelve runs, so these cases are
+stretches, with crossings to the right and to the left. The sign-off's bench takes at most twelve runs, so these cases are
 played in an existing run instead of a run of their own. Every window in
 them is at the limit. A source window holds 32 defects, all in crossing edges
-to the right of its commit region, and makes 16 exports. A sink or closing
+to one side of its commit region, and makes 16 exports. A sink or closing
 window holds the 16 seeds and the 16 buffer defects of those crossings.
 
 ======================  =========================================================
@@ -238,6 +232,11 @@ Pattern                 Played as
                         bursts of one beat a cycle. The first source windows of
                         a bank's two patches land on engines 0 and 1, then 0
                         and 2, then 0 and 3.
+``export_left_race``    As ``export_race.txt``, with sources 1 to 5 exporting
+                        their 16 crossings to the left
+                        (``export_left_race.txt``).
+``full_exports_left``   As ``full_exports.txt``, with sources 1 and 2
+                        exporting to the left (``full_exports_left.txt``).
 ======================  =========================================================
 
 ``ing_ready`` must stay high through these cases, and every window must end
@@ -954,11 +953,12 @@ Not covered
   cycle field, within its budget. The assertion run checks the grant order
   of both crossbars and the wait bound of the boundary banks, and catches
   that mutant and ``boundary_order_stuck``, but only for its stimulus. The
-  boundary banks are now contended in 1,778 cycles, every pair of engines
-  meets on them and a request waits the full three cycles. The contention in
-  ``worst`` comes from crossings to the right only, so left-side exports and
-  the seed reads at ``t = 31`` meet other engines only in the few contended
-  cycles of the other runs.
+  boundary banks are now contended in 2,076 cycles, every pair of engines
+  meets on them on both sides and a request waits the full three cycles. In
+  ``worst`` 299 contended cycles have both requests on the left and 1,380 on
+  the right (run r27 gives them by pair of engines). A left and a right
+  request never meet on one bank there, and only ``streams`` reaches that
+  (25 cycles). Engines 0 and 3 meet on the left in 16 cycles only.
 * SRAM chip enables and every other internal signal, which the bench may not
   observe. The surviving mutant of the boundary bank's enable remains a
   weakness of the sign-off's bench, because it changes only the macro pins.

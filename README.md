@@ -74,8 +74,8 @@ file, and passed the record check on each level, so these figures are those of r
 | Mutants caught (all, control) | ≥ 85%, ≥ 70% | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 90.0% |
 | Assertions over every bench run (`make bench-assertions`, in CI) | pass | pass, 7 rules (CI on commit e3a84ad) | same RTL | same RTL | same RTL |
 | Matcher rule by k-induction (`make proof`, in CI) | proven | proven (CI on commit e3a84ad) | same RTL | same RTL | same RTL |
-| Timing views against the routed block, every port group (`make views-correlation`, r17) | within 5 ps | at most 0.24 ps looser, 13.0 ps tighter | same | same | **miss**: 5 of 84 group figures 5.0 to 7.0 ps tighter than the block (r25) |
-| Committed views rebuilt (`rebuilt`, r16) | equal | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 (r24) |
+| Timing views against the routed block, every port group and spliced check (`make views-correlation`, r27) | groups within 5 ps tighter, spliced checks within 18.5 ps tighter, any row within 0.3 ps looser | pass: groups 0.81 ps tighter to 0.24 ps looser, spliced 13.00 ps tighter | pass: 0.81 to 0.24, spliced 12.99 | pass: 0.57 to 0.12, spliced 16.27 | pass: 0.85 to 0.18, spliced 12.91 |
+| Committed views rebuilt (`rebuilt`, r16, r24) | equal | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 (r24); the views were rewritten in r27 and not yet compared by a sign-off run |
 | Scan shift through all 17 chains, routed netlist | pass | pass | pass | pass | pass |
 
 ## What is closed and what is open
@@ -102,11 +102,22 @@ and their logs on the three released layouts are unchanged. Each project check w
 once on a bad input ([doc/checks.rst](doc/checks.rst)). Flat timing across a hierarchy does not
 apply, because every level is a single flat block.
 
+Since release 1.3, main holds the changes of release 1.4, which is not yet cut (commits b3f6405
+to 182c66e). The views are written as the sign-off's timer times gates whose inputs share one
+net, and their correlation, with a bound for each mechanism, passes on all four builds (run r27,
+[doc/integration.rst](doc/integration.rst), section Correlation of the views). The bench draws
+the same stimulus in both simulators in all twelve runs, checked in CI by `make bench-compare`,
+and its contention cases cross the boundary on both sides. No bench figure moved, and coverage
+and mutants are as before (runs r27 and r28). `make clock-cells-check` counts the clock
+inverters on data nets (0, 0, 1 and 37 in the four layouts) and holds a later layout to none.
+The CI command passed on a clean clone of commit 182c66e with an empty HOME in 15 min 17 s
+(run r28).
+
 Open:
 
-- The views' correlation fails on the derivative: five of 84 group figures lie outside 5 ps,
-  each with the view 5.0 to 7.0 ps tighter than the block (run r25). The check is unchanged and
-  the miss is listed.
+- Release 1.4 has no release run yet: a clean-checkout `make signoff` of this code, with SIGNOFF
+  PASS and the release bars on all four levels and every project check, has not been made. The
+  figures in the table above are those of release 1.3, except the rows that name run r27.
 - In release run r26 the project's checks of the derivative failed at its floorplan check,
   whose chain trace did not yet pass the clock inverters that the repair had put on five chains,
   so its clock, utilization, SLVT, scan shift and equivalence checks did not run there. With the
@@ -114,11 +125,10 @@ Open:
 have the hashes of run r26's (run r25).
 - Two mutants still count as survivors (an idle boundary SRAM's enable stuck at 1, a row
   crossbar order bit stuck at 0), covered by assertions only.
-- The two simulators draw different stimulus in six of the twelve bench runs; the bench is
-  unchanged in this release.
+- The compact derivative carries 37 clock inverters on data nets, and the speed grade one. The
+  released layouts are not rebuilt for it.
 
-[doc/release.rst](doc/release.rst) lists these and the other weaknesses of releases 1.3 to 1.0.
-The CI command passed on a clean clone of commit 58caeea in 20 min 23 s, beside the release run.
+[doc/release.rst](doc/release.rst) lists these and the other weaknesses of releases 1.4 to 1.0.
 
 RTL freeze stands: the RTL is as of commit 4380b7b. The base's outline is fixed in
 `flow/config.mk` as die (0, 0) to (271.02, 171.02) and core (2.16, 2.16) to (268.86, 168.86), in
