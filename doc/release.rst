@@ -1,19 +1,19 @@
-Release 1.4, not yet cut
-========================
+Release 1.4
+===========
 
 Release 1.4 is a maintenance release of the four builds of release 1.3. The
-RTL, constraints, layout flow and layouts are unchanged. Its changes are on
-main from commit b3f6405 to 182c66e, with documents after them. The release
-run (a clean-checkout ``make signoff``) has not been made, so the release is
-not cut and release 1.3 stays the signed-off one.
+RTL, constraints, layout flow and layouts are unchanged: ``make signoff``
+rebuilt release 1.3's four DEF and four netlists, file for file. Its changes
+are on main from commit b3f6405 to 182c66e, with documents after them.
 
 * The timing views are written with the layout tool's joint-input treatment
   off, as the sign-off's timer times gates whose inputs share a net. The
   views' correlation judges the three spliced ideal-clock setup checks on
   rows of their own, with a bound of 18.5 ps derived from the flops' setup
   tables, and every row against a looser bound of 0.3 ps. It passes on all
-  four builds (run r27). The integration notes, section Correlation of the
-  views, give each bound with its mechanism.
+  four builds (runs r27 and r29). The integration notes, section
+  Correlation of the views, give each bound with its mechanism. The views
+  of all four builds were rewritten; ``rebuilt`` compares them in run r29.
 * The bench draws the same stimulus in both simulators in all twelve runs,
   and ``make bench-compare`` checks that in CI. The boundary contention
   cases cross on the left as well as the right. No bench figure moved:
@@ -23,15 +23,45 @@ not cut and release 1.3 stays the signed-off one.
 * ``make clock-cells-check`` counts the kit's clock inverters on data nets
   and holds a later layout to none.
 
+Release run
+-----------
+
+The figures of release 1.4 come from run r29, ``make signoff`` from a clean
+checkout of commit e1deafe with an empty build folder, with the sign-off on
+12 cores. It rebuilt the four builds and their views, ran the whole
+sign-off of the four levels, the project's checks and the release bars, in
+3 h 21 min with a peak of 11.2 GB in one process, and exited 0. The
+commits after e1deafe change documents and run records only.
+
+=====================  ===============  ===============  ===============  ===============
+Run                    ``wfu``          ``wfu_eco``      ``wfu_1g``       ``wfu_compact``
+=====================  ===============  ===============  ===============  ===============
+whole sign-off         SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,
+                       31               32               32               31
+``--release``          SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,
+                       31               32               32               31
+project checks         pass             pass             pass             pass
+=====================  ===============  ===============  ===============  ===============
+
+Not applicable: antenna (the kit has no antenna rules) and levels on every
+level, and frozen on ``wfu`` and ``wfu_compact``. ``rebuilt`` passed 7 of 7
+on each level, ``faults`` 3 of 3, and ``record`` against the figures of runs
+r07, r08, r13 and r24; no figure was recorded again. The eight DEF and
+netlist files have run r26's hashes. The views' correlation passed on all
+four builds and its self-test failed on each rule's bad input; the
+clock-cell count held each layout to its count.
+
 Listed misses and weaknesses
 ----------------------------
 
-The weaknesses of release 1.3 below hold, with these changes:
+No limit of the specification is missed, no project check misses, and the
+pending list is empty. The weaknesses of release 1.3 below hold, with these
+changes:
 
-* Not done: the release run. A clean-checkout ``make signoff`` of this code
-  has not been run, so SIGNOFF PASS, the release bars, ``record`` and
-  ``rebuilt`` have not been seen on the rewritten views and the changed
-  bench in one run. Each part was run on its own (runs r27 and r28).
+* The correlation miss of release 1.3 on the compact derivative is closed:
+  its four AHB-Lite figures came from the layout tool's joint-input timing,
+  and the ``scan_en`` figure from the spliced check's mechanism, which now
+  has its derived bound.
 * The released layouts carry clock inverters on data nets: none in the base
   and the ECO revision, 1 in the speed grade, 37 in the compact derivative.
   They are not rebuilt for it.
@@ -46,6 +76,9 @@ The weaknesses of release 1.3 below hold, with these changes:
 * The bench moves its test thread half a picosecond off the clock edges,
   partly to work round Verilator's truncation of ``$realtime`` inside an
   expression.
+* ``make bench-compare`` judges whether the two simulators' logs are
+  current by file times, so on a reused build folder it relies on both logs
+  being newer than the bench's sources. CI starts from an empty folder.
 * The difference between the simulators' draws, listed for release 1.3, is
   closed.
 

@@ -38,6 +38,7 @@ r26    604ed63  release [13]    +83.8     0      +9.9       0         0      8,8
 r27    182c66e  views, bench    n/a       n/a    n/a        n/a       n/a    n/a
                 [14]
 r28    182c66e  CI [15]         n/a       n/a    n/a        n/a       n/a    n/a
+r29    e1deafe  release [16]    +83.8     0      +9.9       0         0      8,857 um²
 =====  =======  ==============  ========  =====  =========  ========  =====  ==========
 
 [1] Before the clock tree, with ideal clocks. [2] An earlier netlist of the datapath, with the
@@ -60,6 +61,8 @@ correlation on its views, and the released levels' check logs again. [13] The fo
 figures are the derivative's, and the other levels' equal run r16's. [14] Probes and checks of
 the views' correlation and of the bench on release 1.3's layouts, rebuilt in the working
 folder; commits 8dbc624 to 182c66e. [15] The CI command on a clean clone, 15 min 17 s.
+[16] As [13], release 1.4: every project check passed and the command exited 0; the figures
+are the derivative's, and the four layouts equal run r26's.
 
 Run r08 is the ECO revision (``wfu_eco``) on the routed base of r07.
 Runs r10 to r13 are the 1 GHz speed grade (``wfu_1g``, core clock at 1.000 ns). Run r11's
@@ -72,4 +75,4 @@ its whole sign-off, r24 with ``--record``.
 Records: :doc:`r03`, :doc:`r05` (with r04), :doc:`r06`, :doc:`r07`, :doc:`r08`, :doc:`r09`,
 :doc:`r11` (with r10), :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16` (with r17),
 :doc:`r21` (with r18 to r20), :doc:`r24` (with r22, r23 and r25), :doc:`r26`, :doc:`r27` (with
-r28).
+r28), :doc:`r29`.

@@ -33,9 +33,10 @@ its whole sign-off with `--record` on commit 28a5aa8, and its checks (`make wfu_
 `make wfu_1g-floorplan-check`). The compact derivative's figures are from run r24, its whole
 sign-off with `--record` on commit 96fa974, and run r25, its checks (`make wfu_compact-checks`)
 and the views' correlation on commit 58caeea. All are recorded in `runs/signoff.csv`; excerpts are in `runs/`.
-Release runs r16 (commit 7c08b23) and r26 (commit 604ed63) rebuilt the same layouts, file for
-file, and passed the record check on each level, so these figures are those of releases 1.2 and
-1.3; the rows on assertions, the proof and the views name their own runs.
+Release runs r16 (commit 7c08b23), r26 (commit 604ed63) and r29 (commit e1deafe) rebuilt the
+same layouts, file for file, and passed the record check on each level, so these figures are
+those of releases 1.2 to 1.4; the rows on assertions, the proof and the views name their own
+runs.
 
 | Target | Specification or plan | Base (`wfu`) | ECO (`wfu_eco`) | 1 GHz (`wfu_1g`) | Compact (`wfu_compact`) |
 |---|---|---|---|---|---|
@@ -74,20 +75,31 @@ file, and passed the record check on each level, so these figures are those of r
 | Mutants caught (all, control) | ≥ 85%, ≥ 70% | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 90.0% |
 | Assertions over every bench run (`make bench-assertions`, in CI) | pass | pass, 7 rules (CI on commit e3a84ad) | same RTL | same RTL | same RTL |
 | Matcher rule by k-induction (`make proof`, in CI) | proven | proven (CI on commit e3a84ad) | same RTL | same RTL | same RTL |
-| Timing views against the routed block, every port group and spliced check (`make views-correlation`, r27) | groups within 5 ps tighter, spliced checks within 18.5 ps tighter, any row within 0.3 ps looser | pass: groups 0.81 ps tighter to 0.24 ps looser, spliced 13.00 ps tighter | pass: 0.81 to 0.24, spliced 12.99 | pass: 0.57 to 0.12, spliced 16.27 | pass: 0.85 to 0.18, spliced 12.91 |
-| Committed views rebuilt (`rebuilt`, r16, r24) | equal | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 (r24); the views were rewritten in r27 and not yet compared by a sign-off run |
+| Timing views against the routed block, every port group and spliced check (`make views-correlation`, r27, equal in r29) | groups within 5 ps tighter, spliced checks within 18.5 ps tighter, any row within 0.3 ps looser | pass: groups 0.81 ps tighter to 0.24 ps looser, spliced 13.00 ps tighter | pass: 0.81 to 0.24, spliced 12.99 | pass: 0.57 to 0.12, spliced 16.27 | pass: 0.85 to 0.18, spliced 12.91 |
+| Committed views rebuilt (`rebuilt`, r29) | equal | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 |
 | Scan shift through all 17 chains, routed netlist | pass | pass | pass | pass | pass |
 
 ## What is closed and what is open
 
-Release 1.3 is signed off on all four levels. Release run r26, `make signoff` from a clean
-checkout of commit 604ed63 with an empty build folder, rebuilt the four builds and their views,
+Release 1.4 is signed off on all four levels. Release run r29, `make signoff` from a clean
+checkout of commit e1deafe with an empty build folder, rebuilt the four builds and their views,
 ran the whole sign-off of each level, the project's checks and the release bars: `wfu` SIGNOFF
 PASS with 31 checks, `wfu_eco` and `wfu_1g` with 32, and `wfu_compact` with 31 (frozen, antenna
-and levels do not apply), each also under `--release`, in 3 h 43 min with a peak of 10.7 GB. `make signoff` exited
-non-zero because two project checks of the derivative failed (listed below). The three released
-layouts are release 1.2's, file for file (DEF and netlists), and the committed views equal those
-rebuilt. `signoff/pending` is empty.
+and levels do not apply), each also under `--release`. Every project check passed, the views'
+correlation on all four builds included, and the command exited 0 after 3 h 21 min with a
+peak of 11.2 GB. The four layouts are release 1.3's, file for file (DEF and netlists, the hashes
+of run r26), the committed views equal those rebuilt (`rebuilt` 7 of 7 on each level), and
+`record` passed against runs r07, r08, r13 and r24. `signoff/pending` is empty.
+
+Release 1.4 changed no layout. The views are written as the sign-off's timer times gates whose
+inputs share one net, and their correlation, with a bound for each mechanism, passes on all four
+builds (runs r27 and r29, [doc/integration.rst](doc/integration.rst), section Correlation of the
+views). The bench draws the same stimulus in both simulators in all twelve runs, checked in CI
+by `make bench-compare`, and its contention cases cross the boundary on both sides. No bench
+figure moved, and coverage and mutants are as before (runs r27 and r28). `make
+clock-cells-check` counts the clock inverters on data nets (0, 0, 1 and 37 in the four layouts)
+and holds a later layout to none. The CI command passed on a clean clone of commit 182c66e with
+an empty HOME in 15 min 17 s (run r28).
 
 The compact derivative meets every target of the specification in a die of 38,016 um², under
 the goal of 38,150 um², with +83.8 ps of setup at 1.111 ns, from the frozen RTL and the base's
@@ -102,31 +114,15 @@ and their logs on the three released layouts are unchanged. Each project check w
 once on a bad input ([doc/checks.rst](doc/checks.rst)). Flat timing across a hierarchy does not
 apply, because every level is a single flat block.
 
-Since release 1.3, main holds the changes of release 1.4, which is not yet cut (commits b3f6405
-to 182c66e). The views are written as the sign-off's timer times gates whose inputs share one
-net, and their correlation, with a bound for each mechanism, passes on all four builds (run r27,
-[doc/integration.rst](doc/integration.rst), section Correlation of the views). The bench draws
-the same stimulus in both simulators in all twelve runs, checked in CI by `make bench-compare`,
-and its contention cases cross the boundary on both sides. No bench figure moved, and coverage
-and mutants are as before (runs r27 and r28). `make clock-cells-check` counts the clock
-inverters on data nets (0, 0, 1 and 37 in the four layouts) and holds a later layout to none.
-The CI command passed on a clean clone of commit 182c66e with an empty HOME in 15 min 17 s
-(run r28).
-
 Open:
 
-- Release 1.4 has no release run yet: a clean-checkout `make signoff` of this code, with SIGNOFF
-  PASS and the release bars on all four levels and every project check, has not been made. The
-  figures in the table above are those of release 1.3, except the rows that name run r27.
-- In release run r26 the project's checks of the derivative failed at its floorplan check,
-  whose chain trace did not yet pass the clock inverters that the repair had put on five chains,
-  so its clock, utilization, SLVT, scan shift and equivalence checks did not run there. With the
-  trace corrected (commit 58caeea) all of them pass on the same layout, whose DEF and netlist
-have the hashes of run r26's (run r25).
 - Two mutants still count as survivors (an idle boundary SRAM's enable stuck at 1, a row
   crossbar order bit stuck at 0), covered by assertions only.
 - The compact derivative carries 37 clock inverters on data nets, and the speed grade one. The
   released layouts are not rebuilt for it.
+- Between the model's index points the timing views read up to 0.34 ps looser than the block
+  at a 30 ps input transition (run r27); the correlation check, at zero transition, holds every
+  row to 0.3 ps looser.
 
 [doc/release.rst](doc/release.rst) lists these and the other weaknesses of releases 1.4 to 1.0.
 
