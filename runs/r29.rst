@@ -54,3 +54,7 @@ its bad input as it should:
 
 This is the first release run in which every project check passed and
 ``make signoff`` exited 0.
+
+The CI command (``.ci/run``, empty HOME, bare environment) then passed on a
+clean clone of commit d9f6169, which adds this record to e1deafe, in 18 min
+35 s.
