@@ -58,8 +58,8 @@ Condition                                          Action
 =================================================  ============================================
 ``ing_patch`` 8 or more, or its ``patch_enable``   dropped, ``event_tag_error``
 bit clear
-first beat of a stream while the patch's previous  held
-stream still has windows to dispatch
+first beat of a stream while seven streams of the  held
+patch wait for their closing windows
 first round of a segment (offset 0) while the      held
 segment slot is occupied
 otherwise                                          stored; ``event_sequence_error`` if the
@@ -267,6 +267,17 @@ sequence number), the rounds stored beyond round ``45k``, whether a sink is
 due next, the end of the stream, and the export counts and a done flag of the
 last source window of each parity.
 
+A stream that starts before the previous stream's closing window is built
+joins a queue of up to six streams per patch, which keeps the number of
+rounds stored and the end of each. The building of a closing window hands
+the patch to the oldest queued stream, whose first segment is the one after
+the closed stream's last, because every stream ends on a segment boundary.
+The ingest counts the streams of each patch from their first store until the
+build of their closing window, and holds a first beat while the count is
+seven. Windows of a patch stay in stream order, so the queued streams wait
+behind the closing window, and a queued stream's source 0 still waits for
+that window's seed load.
+
 Dispatch order
 ~~~~~~~~~~~~~~
 
@@ -397,9 +408,17 @@ Flow control
 
 ``ing_ready`` falls only when a beat is held and another beat has already
 been caught by the skid register. A beat is held while the segment slot it
-opens is occupied, or while it starts a stream and the previous stream of
-its patch still has a window to dispatch. Beats of other patches wait behind
-the held beat. ``STATUS`` bit 16 shows a held beat.
+opens is occupied, or while it starts a stream and seven streams of its
+patch wait for their closing windows. Beats of other patches wait behind the
+held beat. ``STATUS`` bit 16 shows a held beat.
+
+Under the rated load neither hold occurs, at any spacing of the eight rounds
+within the microsecond and whatever the lengths of the streams. When all
+eight streams end in one microsecond, up to 24 windows are released at once
+(the last source, sink and closing window of each patch), and the four
+engines take some microseconds to dispatch them all. A patch starts at most
+one stream per microsecond, so its closing window can wait six microseconds
+before a first beat is held.
 
 When ``cor_ready`` stays low, finished windows stay in their slots, the
 scheduler finds no engine with a free slot, windows stop being dispatched,
@@ -429,9 +448,10 @@ Corner cases
 * A stream of exactly ``45K`` rounds ends with a closing window of 15 rounds
   (segment ``3K - 1``). The next stream of the patch starts in the following
   slot.
-* A new stream may start as soon as the closing window of the previous one
-  is dispatched. Its source 0 still waits until that closing window has
-  loaded its seeds, because both use the export slots of parity 0 or 1.
+* A new stream may start while the previous one still has windows to
+  dispatch. Its windows follow the previous stream's closing window, and its
+  source 0 still waits until that closing window has loaded its seeds,
+  because both use the export slots of parity 0 or 1.
 * A beat with a bad tag is dropped in the cycle after it is taken and never
   holds the ingest. Its ``ing_last`` is ignored.
 * The scheduler names the engine's patch and window kind from its own
@@ -448,15 +468,15 @@ Registers per unit, counted after a generic mapping with the hierarchy kept.
 =======================  =========  ===========================================
 Unit                     Registers  Largest parts
 =======================  =========  ===========================================
-``u_ingest``             921        head and skid beats (250), write stage and
+``u_ingest``             937        head and skid beats (250), write stage and
                                     write data (231), occupancy flags (256)
 ``u_xbar``               596        engine-side rows (452), owners and order
 ``g_syndrome`` (8)       984        read data (112 each)
 ``u_boundary_xbar``      72         owners and order
 ``g_boundary`` (4)       300        write and read data
 ``g_match`` (4)          556        write and read data
-``u_sched``              804        per-patch window state, dispatch register,
-                                    age matrix
+``u_sched``              1,284      stream queues (480), per-patch window
+                                    state, dispatch register, age matrix
 ``u_commit``             754        window table (476), output and holding
                                     registers (130)
 =======================  =========  ===========================================

@@ -107,11 +107,17 @@ Flow control. ``ing_ready`` is low only
 * while a beat is held because its patch's history is full, that is, the
   segment that the round would be written to is still needed by a window that
   has not finished reading it (16 segments, 240 rounds, are kept per patch);
-* while a beat that starts a new stream is held until the windows of the
-  patch's previous stream have all been dispatched.
+* while a beat that starts a new stream is held because seven streams of its
+  patch are still waiting for their closing windows to be dispatched (the
+  stream being cut into windows and six queued behind it).
 
-Under the rated load (eight patches, one round per patch per microsecond,
-``cor_ready`` high) ``ing_ready`` never falls outside reset.
+Beats leave the port in arrival order, so a held beat also holds the beats of
+other patches behind it.
+
+Under the rated load (eight patches, one round per patch per microsecond at
+any spacing within the microsecond, back to back included, ``cor_ready``
+high) ``ing_ready`` never falls outside reset, whatever the lengths of the
+streams and wherever they end and start.
 
 Windows
 -------

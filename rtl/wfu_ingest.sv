@@ -51,7 +51,7 @@ module wfu_ingest
 
   // per-patch history state
   logic [NUM_PATCHES-1:0]                       open_q;
-  logic [NUM_PATCHES-1:0]                       pending_q;
+  logic [NUM_PATCHES-1:0][2:0]                  streams_q;
   logic [NUM_PATCHES-1:0][3:0]                  slot_q;
   logic [NUM_PATCHES-1:0][3:0]                  offset_q;
   logic [NUM_PATCHES-1:0][1:0]                  phase_q;
@@ -64,6 +64,8 @@ module wfu_ingest
   logic [2:0] patch;
   logic       tag_ok;
   logic       starting;
+  logic       streams_full;
+  logic [NUM_PATCHES-1:0] store_start;
   logic [3:0] slot;
   logic [3:0] offset;
   logic       slot_held;
@@ -99,11 +101,14 @@ module wfu_ingest
     slot = slot_q[patch];
     offset = offset_q[patch];
     slot_held = wait_source_q[patch][slot] | wait_other_q[patch][slot];
-    blocked = tag_ok & ((starting & pending_q[patch]) | (offset == 4'd0 & slot_held));
+    streams_full = streams_q[patch] == 3'(QUEUED_STREAMS + 1);
+    blocked = tag_ok & ((starting & streams_full) | (offset == 4'd0 & slot_held));
     head_leave = head_valid & ~blocked;
     store = head_leave & tag_ok;
     dropped = head_leave & ~tag_ok;
     head_free = ~head_valid | head_leave;
+    store_start = '0;
+    store_start[patch] = store & starting;
     phase = starting ? 2'd0 : phase_q[patch];
     first_segment = starting | first_segment_q[patch];
     segment_end = offset == 4'(SEGMENT_ROUNDS - 1);
@@ -153,7 +158,7 @@ module wfu_ingest
   always_ff @(posedge clk) begin
     if (reset) begin
       open_q <= '0;
-      pending_q <= '0;
+      streams_q <= '0;
       slot_q <= '0;
       offset_q <= '0;
       phase_q <= '0;
@@ -162,14 +167,14 @@ module wfu_ingest
       wait_other_q <= '0;
     end
     else begin
-      pending_q <= pending_q & ~windows_dispatched;
+      // streams of each patch from their first store until the scheduler builds their closing window
+      for (int p = 0; p < NUM_PATCHES; p++)
+        streams_q[p] <= streams_q[p] + {2'd0, store_start[p]} - {2'd0, windows_dispatched[p]};
       wait_source_q <= wait_source_q & ~clear_source;
       wait_other_q <= wait_other_q & ~clear_other;
 
       if (store) begin
         open_q[patch] <= ~head.last;
-        if (starting)
-          pending_q[patch] <= 1'b1;
 
         // a stream always ends on a segment boundary of the history
         if (head.last || segment_end) begin

@@ -8,6 +8,8 @@ package wfu_pkg;
   localparam int WINDOW_DEFECTS = 32;
   localparam int SEGMENT_ROUNDS = 15;
   localparam int HISTORY_SEGMENTS = 16;
+  // streams of one patch that the scheduler keeps behind the one it is cutting into windows
+  localparam int QUEUED_STREAMS = 6;
   localparam int DETECTORS = 112;
   localparam int GRID_X = 14;
   localparam int GRID_Y = 8;

@@ -55,6 +55,15 @@ module wfu_sched
   logic [NUM_PATCHES-1:0][1:0][4:0] export_left_q;
   logic [NUM_PATCHES-1:0][1:0][4:0] export_right_q;
 
+  // streams that started while the current one still has windows to build, oldest first; the
+  // newest counts its rounds in newest_rounds_q, and its entry takes the count when the next starts.
+  // Every queued stream but the newest has ended, and each starts in the segment after the previous
+  // one's last, because a stream ends on a segment boundary.
+  logic [NUM_PATCHES-1:0][2:0]                      queued_q;
+  logic [NUM_PATCHES-1:0][QUEUED_STREAMS-1:0][7:0]  queue_rounds_q;
+  logic [NUM_PATCHES-1:0]                           newest_ended_q;
+  logic [NUM_PATCHES-1:0][7:0]                      newest_rounds_q;
+
   // per-engine window bookkeeping
   logic [NUM_ENGINES-1:0][2:0]      engine_patch_q;
   logic [NUM_ENGINES-1:0][1:0]      engine_kind_q;
@@ -425,11 +434,22 @@ module wfu_sched
       index_q <= '0;
       sequence_q <= '0;
       export_done_q <= '0;
+      queued_q <= '0;
+      queue_rounds_q <= '0;
+      newest_ended_q <= '0;
+      newest_rounds_q <= '0;
     end
     else begin
       for (int p = 0; p < NUM_PATCHES; p++) begin
-        logic built;
-        logic stored;
+        logic                                 built;
+        logic                                 stored;
+        logic                                 active;
+        logic                                 ended;
+        logic [7:0]                           rounds;
+        logic [2:0]                           queued;
+        logic [QUEUED_STREAMS-1:0][7:0]       queue_rounds;
+        logic                                 newest_ended;
+        logic [7:0]                           newest_rounds;
 
         built = build && sel_patch_q == 3'(p);
         stored = store_valid && store_patch == 3'(p);
@@ -444,8 +464,6 @@ module wfu_sched
           export_done_q[p][parity] <= 1'b0;
         end
         else if (built && build_closing) begin
-          active_q[p] <= 1'b0;
-          ended_q[p] <= 1'b0;
           first_source_q[p] <= 1'b1;
           parity_q[p] <= 1'b0;
           round_q[p] <= '0;
@@ -457,19 +475,56 @@ module wfu_sched
           sink_next_q[p] <= 1'b0;
         end
 
-        if (stored && store_first) begin
-          active_q[p] <= 1'b1;
-          ended_q[p] <= store_last;
-          ahead_q[p] <= 8'd1;
+        // the stream being cut: a source takes its rounds, and a closing window hands the patch to
+        // the oldest queued stream
+        active = active_q[p];
+        ended = ended_q[p];
+        rounds = ahead_q[p] - ((built && build_source) ? 8'(WINDOW_ROUNDS) : 8'd0);
+        queued = queued_q[p];
+        queue_rounds = queue_rounds_q[p];
+        newest_ended = newest_ended_q[p];
+        newest_rounds = newest_rounds_q[p];
+        if (built && build_closing) begin
+          active = queued != 3'd0;
+          ended = queued == 3'd1 ? newest_ended : 1'b1;
+          rounds = queued == 3'd1 ? newest_rounds : queue_rounds[0];
+          for (int q = 0; q < QUEUED_STREAMS - 1; q++)
+            queue_rounds[q] = queue_rounds[q + 1];
+          if (queued != 3'd0)
+            queued = queued - 3'd1;
         end
-        else if (built && build_closing) begin
-          ahead_q[p] <= '0;
+
+        // a stored round belongs to the newest stream; a first round starts one
+        if (stored && store_first && !active) begin
+          active = 1'b1;
+          ended = store_last;
+          rounds = 8'd1;
         end
-        else begin
-          ahead_q[p] <= ahead_q[p] + 8'(stored) - ((built && build_source) ? 8'(WINDOW_ROUNDS) : 8'd0);
-          if (stored && store_last)
-            ended_q[p] <= 1'b1;
+        else if (stored && store_first) begin
+          for (int q = 0; q < QUEUED_STREAMS; q++) begin
+            if (queued == 3'(q + 1))
+              queue_rounds[q] = newest_rounds;
+          end
+          newest_ended = store_last;
+          newest_rounds = 8'd1;
+          queued = queued + 3'd1;
         end
+        else if (stored && queued == 3'd0) begin
+          rounds = rounds + 8'd1;
+          ended = ended | store_last;
+        end
+        else if (stored) begin
+          newest_ended = newest_ended | store_last;
+          newest_rounds = newest_rounds + 8'd1;
+        end
+
+        active_q[p] <= active;
+        ended_q[p] <= ended;
+        ahead_q[p] <= rounds;
+        queued_q[p] <= queued;
+        queue_rounds_q[p] <= queue_rounds;
+        newest_ended_q[p] <= newest_ended;
+        newest_rounds_q[p] <= newest_rounds;
 
         for (int e = 0; e < NUM_ENGINES; e++) begin
           if (window_done[e] && engine_kind_q[e] == KIND_SOURCE && engine_patch_q[e] == 3'(p))
@@ -479,12 +534,15 @@ module wfu_sched
     end
   end
 
+  // first segment of the stream being cut
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PATCHES; p++) begin
-      if (store_valid && store_first && store_patch == 3'(p))
+      if (store_valid && store_first && store_patch == 3'(p) && !active_q[p])
         slot_q[p] <= store_slot;
       else if (build && build_source && sel_patch_q == 3'(p))
         slot_q[p] <= slot + 4'd3;
+      else if (build && build_closing && sel_patch_q == 3'(p))
+        slot_q[p] <= slot + 4'(tail_segments);
       for (int e = 0; e < NUM_ENGINES; e++) begin
         if (window_done[e] && engine_kind_q[e] == KIND_SOURCE && engine_patch_q[e] == 3'(p)) begin
           export_left_q[p][engine_parity_q[e]] <= export_left_count[e];
