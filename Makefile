@@ -53,21 +53,23 @@ signoff: final eco-revision wfu_1g-final wfu_compact-final views
 project-checks: routed-checks routed-checks-selftest equivalence eco-checks eco-equivalence wfu_1g-checks \
   wfu_compact-checks views-correlation views-correlation-selftest clock-cells-check clock-cells-check-selftest
 
-# Clock inverters on data nets, by layout. The four released layouts keep the counts that they
-# were released with; a layout built after release 1.4 is allowed none.
+# Clock inverters on data nets: the layout flow may not use them (DONT_USE_CELLS), and none of
+# the four layouts may carry one.
 CLOCK_CELLS_ALLOWED := build/wfu/final/final.def:0 build/wfu_eco/final/final.def:0 \
-  build/wfu_1g/final/final.def:1 build/wfu_compact/final/final.def:37
+  build/wfu_1g/final/final.def:0 build/wfu_compact/final/final.def:0
 
 .PHONY: clock-cells-check clock-cells-check-selftest
 clock-cells-check:
 	set -o pipefail; $(PYTHON_EXE) scripts/count_clock_cells.py $(CLOCK_CELLS_ALLOWED) | tee build/clock_cells.txt | grep -v "^  "
 
-# the derivative's layout held to none must fail
+# a copy of the derivative's layout with one inverter on a data net made a clock inverter must fail
 clock-cells-check-selftest:
-	@if $(PYTHON_EXE) scripts/count_clock_cells.py build/wfu_compact/final/final.def:0 > build/clock_cells_selftest.txt; then \
-	  echo "FAIL the clock-cell check passed the derivative with none allowed"; exit 1; fi
+	awk '!done && /^ *- [^ ]+ INVx[0-9]+_ASAP7_75t_R / { sub(/INVx[0-9]+_ASAP7_75t_R/, "CKINVDCx20_ASAP7_75t_R"); done = 1 } { print }' \
+	  build/wfu_compact/final/final.def > build/clock_cells_fault.def
+	@if $(PYTHON_EXE) scripts/count_clock_cells.py build/clock_cells_fault.def:0 > build/clock_cells_selftest.txt; then \
+	  echo "FAIL the clock-cell check passed a clock inverter on a data net"; exit 1; fi
 	@grep "^FAIL" build/clock_cells_selftest.txt
-	@echo "PASS the clock-cell check fails on a layout over its count"
+	@echo "PASS the clock-cell check fails on a layout with a clock inverter on a data net"
 
 release:
 	$(SIGNOFF) run $(CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/wfu_release

@@ -28,13 +28,19 @@ foreach {west east} {2 3 4 5} {
     -max_density $plan::band_density
 }
 
-# channels that the boundary banks' pins face, and the strip above them
+# channels that the boundary banks' pins face, and the strip above each pair
 # the read and write buses of two banks leave each channel upward, and global routing overflowed
-# there by one track on a dozen edges once the crossbar band had been spread
+# there by one track on a dozen edges once the crossbar band had been spread; with the engines'
+# cells packed above the east bank of a pair, their wires crossed over it and overflowed as well
+# (speed grade, run r30)
 lassign [plan::size boundary] master width height
 foreach {west east} {0 1 2 3} {
-  set channel_left [expr {[lindex [dict get $places boundary $west] 0] + $width}]
+  set pair_left [lindex [dict get $places boundary $west] 0]
+  set channel_left [expr {$pair_left + $width}]
   set channel_right [lindex [dict get $places boundary $east] 0]
-  create_blockage -region [list $channel_left $y0 $channel_right [expr {$y0 + $height + 8.0}]] \
+  set pair_right [expr {$channel_right + $width}]
+  create_blockage -region [list $channel_left $y0 $channel_right [expr {$y0 + $height}]] \
+    -max_density $plan::band_density
+  create_blockage -region [list $pair_left [expr {$y0 + $height}] $pair_right [expr {$y0 + $height + 8.0}]] \
     -max_density $plan::band_density
 }

@@ -57,11 +57,12 @@ WFU_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach master,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(master).lef)
 
 # the stock flow, driven with the project's settings; DONT_USE_CELLS goes on the command line,
-# where the platform can't overwrite it (DFFHQx4 has no scan twin)
+# where the platform can't overwrite it (DFFHQx4 has no scan twin, and the clock inverters are kept
+# off data nets)
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(WFU_FLOW_CONFIG)) WORK_HOME=$(WFU_BUILD) FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=8 VERILOG_FILES="$(abspath $(WFU_RTL_FILES))" \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*' \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* CKINVDC*' \
   -o $(WFU_RESULTS)/1_1_yosys_canonicalize.rtlil
 
 # A stage is made again when the content of a script that the stock flow does not track has

@@ -21,6 +21,11 @@ export PDN_TCL              = $(FLOW_SETTINGS_DIR)/wfu_compact_pdn.tcl
 export IO_CONSTRAINTS       = $(FLOW_SETTINGS_DIR)/wfu_compact_pins.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SETTINGS_DIR)/wfu_compact_pin_order.tcl
 
+# the crossbar band reaches 8 um further down, as in the speed grade: with 16 um the global route
+# overflowed by two tracks on two edges at x 82 um, y 90 to 96 um, where the row crossbar's select
+# nets along the top of the band meet the read data of bank 3's lowest pins (run r30)
+export WFU_BAND_HEIGHT = 24
+
 # pin order by edge, south to north, which the pin script places and the floorplan check holds,
 # and the clearance of every pin from the supply straps of its layer at the edge (um)
 export WFU_PIN_ORDER = west ing_data[*] ing_patch[*] ing_round[*] ing_last ing_valid ing_ready ; \
