@@ -73,8 +73,8 @@ reason = "NONSEQ and SEQ transfers are handled alike, so only HTRANS[1] is decod
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hwdata*"]
-reason = "write data bits that no register field holds are ignored, as the register map says"
+names = ["ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "bits 3 to 7 and 16 to 31 of the write data fall in no register field, and the register map ignores them"
 
 [[allow]]
 what = "unread_input"
@@ -89,6 +89,11 @@ max = 0.35
 [[goal]]
 figure = "clock_skew_ns"
 max = 0.08
+
+# the 1,200-cycle window bound over every run of the bench, not the workload alone
+[[goal]]
+figure = "bench_max_cycles"
+max = 1200
 
 # crossings
 [[crossing]]
