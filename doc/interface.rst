@@ -88,6 +88,8 @@ Bits 127 to 112 are ignored.
 Patch tag. A beat whose ``ing_patch`` is 8 or more, or names a patch whose
 ``CTRL.patch_enable`` bit is clear, is taken and dropped. It counts in
 ``TAG_ERRORS`` and sets ``IRQ_STATUS.tag_error``. Its ``ing_last`` is ignored.
+A held beat is checked again in every cycle, so it is dropped if its
+``patch_enable`` bit is cleared while it waits.
 
 Streams. The first accepted beat of a patch after a core reset, or after a
 beat of that patch with ``ing_last`` set, starts a stream. Its rounds are
@@ -284,8 +286,8 @@ the crossing point. The cycle field of the end record is a measurement and is
 not predicted by the reference model.
 
 An engine decodes any window within 1,200 core cycles of its dispatch,
-including row reads shared with three other engines. The cycle field shows
-this.
+including row reads shared with three other engines and the ingest writes of
+the rated load. The cycle field shows this.
 
 Clocks and resets
 -----------------
@@ -330,7 +332,8 @@ taken at a ``fab_clk`` edge where ``ahb_hsel``, ``ahb_hready`` and
 response.
 
 * Only word transfers are supported: ``ahb_hsize`` other than 2, or
-  ``ahb_haddr[1:0]`` not 0, gives an ERROR response and no effect.
+  ``ahb_haddr[1:0]`` not 0, gives an ERROR response and no effect, at any
+  address, mapped or not.
 * An unmapped word address reads 0 and ignores writes, with OKAY.
 * Fabric registers answer with no wait state. A read whose address phase
   meets the data phase of a write to the same register returns the written
@@ -348,8 +351,10 @@ Offset  Register            Access  Domain  Contents
 0x004   ``CTRL``            RW      core    bit 0 ``enable`` (reset 1): windows are
                                             dispatched while set; bits 15:8
                                             ``patch_enable`` (reset 0xFF)
-0x008   ``STATUS``          RO      core    bits 3:0 engine busy; bits 15:8 stream open
-                                            per patch; bit 16 ingest holding a beat
+0x008   ``STATUS``          RO      core    bits 3:0 engine busy (bit e is high from a
+                                            dispatch to engine e until its end record is
+                                            written); bits 15:8 stream open per patch;
+                                            bit 16 ingest holding a beat
 0x00C   ``IRQ_STATUS``      RO/W1C  fabric  bit 0 ``overflow``, bit 1 ``tag_error``,
                                             bit 2 ``sequence_error``; a write is a core
                                             access that clears the written bits
@@ -361,7 +366,8 @@ Offset  Register            Access  Domain  Contents
 0x02C   ``WINDOW_COUNT``    RO      core    end records sent
 ======  ==================  ======  ======  =============================================
 
-Counters are 32 bits and saturate. ``IRQ_STATUS`` reads the core's pending
+Bits that the table does not name read 0 and ignore writes. Counters are
+32 bits and saturate. ``IRQ_STATUS`` reads the core's pending
 bits through two-register synchronizers, so a read can lag an event by a few
 cycles. ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE``
 are both set, and comes from a ``fab_clk`` register. ``CTRL.enable`` low stops
@@ -380,8 +386,9 @@ engine writes and commit reads on one            the engine write goes first
 matching bank
 export writes and seed reads on one boundary     served in turn; at most four requests wait
 bank
-two windows ready for one idle engine            the one whose data was complete first;
-                                                 ties go to the lower patch
+two windows ready for one idle engine            the one that became ready first (a sink
+                                                 once both its sources are done); ties go
+                                                 to the lower patch
 records of two patches ready for the stream      any order, whole windows at a time
 AHB-Lite write then read of one register         the read returns the written value
 core event and a counter clear in one cycle      the clear wins, the event is not counted
