@@ -15,13 +15,32 @@ proc slacks {} {
   list [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]
 }
 
+# signal ports whose net meets logic with no buffer or inverter between: the sign-off wants one
+# at each port, and the repair's buffer removal can take it (ing_valid in the speed grade, run r31)
+proc bare_ports {block} {
+  set bare {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare [$bterm getName]
+        break
+      }
+    }
+  }
+  return $bare
+}
+
 extract
 set before [slacks]
+set bare [bare_ports $block]
 set report [open $::env(REPORTS_DIR)/eco.txt w]
 puts $report [format "%-8s %10s %10s %10s" stage setup_slow hold_slow hold_fast]
 puts $report [format "%-8s %10.1f %10.1f %10.1f" routed {*}$before]
+puts $report "ports without a buffer: [llength $bare] $bare"
 
-if {[lindex $before 0] >= 0 && [lindex $before 1] >= 0 && [lindex $before 2] >= 0} {
+if {[lindex $before 0] >= 0 && [lindex $before 1] >= 0 && [lindex $before 2] >= 0 && ![llength $bare]} {
   puts $report "no violations: the routed database is kept as it is"
   close $report
   write_db $::env(RESULTS_DIR)/5_route.odb
@@ -37,6 +56,10 @@ foreach inst [$block getInsts] {
 # repair on extracted parasitics; decaps and fillers make room and come back afterwards
 remove_fillers
 global_route -start_incremental
+foreach port $bare {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[[$block findBTerm $port] getNet] getName] \
+    -buffer_name eco_port_buffer -net_name eco_port_net
+}
 repair_timing -setup_margin $::env(WFU_ECO_SETUP_MARGIN) -hold_margin $::env(WFU_ECO_HOLD_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 detailed_placement
@@ -70,5 +93,6 @@ extract
 set after [slacks]
 puts $report [format "%-8s %10.1f %10.1f %10.1f" eco {*}$after]
 puts $report "nets routed again: [dict size $touched]"
+puts $report "ports without a buffer after the repair: [llength [bare_ports $block]]"
 close $report
 write_db $::env(RESULTS_DIR)/5_route.odb
