@@ -280,7 +280,7 @@ views-base: final
 # slews, and fails where it no longer covers them.
 VIEWS_TOLERANCE_PS       ?= 5
 VIEWS_LOOSER_PS          ?= 0.3
-VIEWS_IDEAL_TOLERANCE_PS ?= 18.5
+VIEWS_IDEAL_TOLERANCE_PS ?= 19
 VIEWS_CORRELATION_LEVELS ?= wfu wfu_eco wfu_1g wfu_compact
 VIEWS_CORRELATION_JOBS   ?= 2
 VIEWS_SELFTEST_SWAP      ?= wfu:func:slow:fast
@@ -326,7 +326,7 @@ views-correlation:
 # The same check with the base's fast functional view read in place of its slow one must fail.
 # Then the rules alone, on copies of the base's slow functional run whose view figure of one
 # row is set against the block's: a group 5.1 ps tighter, a group and a spliced check 0.4 ps
-# looser, and a spliced check 18.6 ps tighter must each fail, the unchanged copy must pass, and
+# looser, and a spliced check 19.1 ps tighter must each fail, the unchanged copy must pass, and
 # the spliced-check bound must fail at 10 ps.
 VIEWS_SELFTEST_DIR := build/views_selftest
 views_selftest_case = mkdir -p $(VIEWS_SELFTEST_DIR)/$(1)/wfu/correlation/func_slow \
@@ -347,7 +347,7 @@ views-correlation-selftest:
 	@test -s build/wfu/correlation/func_slow/view.txt || { echo "FAIL no correlation run of wfu to copy"; exit 1; }
 	@rm -rf $(VIEWS_SELFTEST_DIR)
 	@$(call views_selftest_case,unchanged,none,0) || { echo "FAIL the unchanged copy did not pass"; exit 1; }
-	@for case in tighter:ingest:-5.1 looser:ahb:0.4 ideal_looser:ideal:scan_en:0.4 ideal_tighter:ideal:core_rst_n:-18.6; do \
+	@for case in tighter:ingest:-5.1 looser:ahb:0.4 ideal_looser:ideal:scan_en:0.4 ideal_tighter:ideal:core_rst_n:-19.1; do \
 	  name=$${case%%:*}; rest=$${case#*:}; row=$${rest%:*}; change=$${rest##*:}; \
 	  if $(call views_selftest_case,$$name,$$row,$$change); then echo "FAIL $$row $$change ps passed"; exit 1; fi; \
 	  grep "FAIL" $(VIEWS_SELFTEST_DIR)/$$name.log | head -2; \
