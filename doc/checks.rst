@@ -26,7 +26,7 @@ to ``scan_out[c]``. Repair may add buffers and inverters between the flops.
 =======  ============  ============================
 Chains   Clock         Length in the current layout
 =======  ============  ============================
-0 to 15  ``core_clk``  661 or 662 flops
+0 to 15  ``core_clk``  692 or 693 flops (run r30)
 16       ``fab_clk``   67 flops
 =======  ============  ============================
 
@@ -97,8 +97,10 @@ chain 16 exchange their clocks             each chain. Pass 1 passes, pass 2
                                            chain 16.
 =========================================  ==================================
 
-Result on the placed netlist of run r06, run ``scan_place``: 10,651 scan flops, all on a
-chain, and every chain passes the trace and all three passes. The inverters
+Result on the placed netlist of run r06, on release 1.0's RTL, run
+``scan_place``: 10,651 scan flops, all on a chain, and every chain passes the
+trace and all three passes. The layouts of run r30 carry 11,147 on the same
+17 chains, and their routed netlists pass the same check (run r32). The inverters
 column counts the inverting cells on the path other than the flops, and the
 ``scan_out`` column gives its polarity against ``scan_in``.
 
@@ -217,33 +219,33 @@ sinks. It lists the arrival at each SRAM clock pin.
 
 ``make routed-checks-selftest`` runs each check with its bound below the
 figure that the routed block measures and passes only if every one of them
-fails with a FAIL line. On the layout of run r06 it reported:
+fails with a FAIL line. On the layout of run r30 it reported (run r32):
 
 .. code-block:: text
 
-   ok   clock-check:CLOCK_MAX_SKEW_PS=20: FAIL skew 29.3 ps is over 20 ps
-   ok   clock-check:CLOCK_MAX_INSERTION_PS=200: FAIL insertion 256.4 ps is over 200 ps
-   ok   utilization-check:MAX_UTIL_PCT=50: FAIL utilization 54.7% is over 50%
-   ok   vt-check:MAX_SLVT_PCT=1: FAIL SLVT share 2.5% is over 1%
+   ok   clock-check:CLOCK_MAX_SKEW_PS=20: FAIL skew 26.6 ps is over 20 ps
+   ok   clock-check:CLOCK_MAX_INSERTION_PS=200: FAIL insertion 267.5 ps is over 200 ps
+   ok   utilization-check:MAX_UTIL_PCT=50: FAIL utilization 55.7% is over 50%
+   ok   vt-check:MAX_SLVT_PCT=1: FAIL SLVT share 3.3% is over 1%
    PASS routed-checks self-test
 
-Results on the layout of run r06:
+Results on the layout of run r30 (run r32):
 
 ==============================  ==================================  ======
 Check                           Figure                              Result
 ==============================  ==================================  ======
-Clock tree, slow corner         insertion 227.1 to 256.4 ps,        pass
-                                skew 29.3 ps, SRAM pins 236.1 to
-                                250.1 ps
-Clock tree, fast corner         insertion 129.7 to 156.9 ps,        pass
-                                skew 27.3 ps, SRAM pins 139.6 to
-                                153.7 ps
-Utilization                     60,082 cells, 8,855 um², macros     pass
+Clock tree, slow corner         insertion 240.9 to 267.5 ps,        pass
+                                skew 26.6 ps, SRAM pins 243.8 to
+                                267.5 ps
+Clock tree, fast corner         insertion 138.2 to 164.0 ps,        pass
+                                skew 25.8 ps, SRAM pins 145.1 to
+                                164.0 ps
+Utilization                     63,177 cells, 9,297 um², macros     pass
                                 15,449 um², core 266.65 x 166.59
-                                um: 54.7%
-SLVT share                      1,510 of 60,082 cells, 2.5%         pass
-                                (LVT 5.3%, RVT 92.2%)
-Scan shift, routed netlist      17 chains, 1,388 cycles a pass,     pass
+                                um: 55.7%
+SLVT share                      2,055 of 63,177 cells, 3.3%         pass
+                                (LVT 4.9%, RVT 91.8%)
+Scan shift, routed netlist      17 chains, 1,450 cycles a pass,     pass
                                 every chain in all three passes
 ==============================  ==================================  ======
 

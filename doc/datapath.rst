@@ -416,9 +416,11 @@ Under the rated load neither hold occurs, at any spacing of the eight rounds
 within the microsecond and whatever the lengths of the streams. When all
 eight streams end in one microsecond, up to 24 windows are released at once
 (the last source, sink and closing window of each patch), and the four
-engines take some microseconds to dispatch them all. A patch starts at most
-one stream per microsecond, so its closing window can wait six microseconds
-before a first beat is held.
+engines take some microseconds to dispatch them all. At the engine's bounds
+the last closing window is built 5.5 us after the streams end (the plan,
+section Rates and sizes). A patch starts at most one stream per microsecond,
+so its seventh later stream starts at least 6 us after the last round, and
+no first beat is held.
 
 When ``cor_ready`` stays low, finished windows stay in their slots, the
 scheduler finds no engine with a free slot, windows stop being dispatched,

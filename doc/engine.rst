@@ -232,11 +232,15 @@ closing, 59 rows, 16 seeds, 32 entries   326          380            1,025
 closing, 44 rows, 32 entries, 17 sweeps  496          517
 =======================================  ===========  =============  =====
 
-The measured windows ran in directed simulation. Under shared banks the
-row port served three other busy engines in turn and the boundary bank
-accepted a request in 40% of the cycles. The deepest matching found by a search over
-32-entry windows needs 17 sweeps (285 cycles), far below the bound. Every
-bound stays under the 1,200 cycles of the interface specification.
+Each bound holds for every window of its kind, and each ingest write to a
+bank that a row request waits for adds one cycle. The measured windows ran
+in directed simulation. Under shared banks the row port served three other
+busy engines in turn and the boundary bank accepted a request in 40% of the
+cycles. A window of a detector that fires in every round fills its 32
+entries with a chain that matches one pair a sweep. Such windows take up to
+562 cycles in the bench's workload of run r31, as the chains of its
+``worst`` run do. Every bound stays under the 1,200 cycles of the interface
+specification.
 
 Overflow and corner cases
 -------------------------
@@ -256,8 +260,7 @@ committed entry of a source window has ``bt`` of 16 or more and is always
 matched to its spatial boundary, and buffer entries give no boundary
 record.
 
-Cycle field. The count saturates at 4095. It can pass 1,200 only while
-export writes wait for the boundary bank.
+Cycle field. The count saturates at 4095.
 
 Reset. A core reset during a window clears the engine's control state at
 the next edge. The window gets no end record, and records already written

@@ -53,15 +53,15 @@ delay, which the ECO leaves untouched.
 ==============================  ===========================  ===================
 Core clock at the registers     Slow corner                  Fast corner
 ==============================  ===========================  ===================
-mean insertion                  228 ps                       138 ps
-range, registers and SRAM       227 to 256 ps                130 to 157 ps
+mean insertion                  237 ps                       144 ps
+range, registers and SRAM       241 to 268 ps                138 to 164 ps
 clock pins
-skew                            31 ps (29 ps with SRAMs)     27 ps
+skew                            24 ps (27 ps with SRAMs)     26 ps
 ==============================  ===========================  ===================
 
-The means and the register skew are the sign-off's figures of runs r07 and
-r08 (the fast-corner mean is its port-skew reference), and the ranges are
-the routed clock check's on the same layouts. Both revisions give the same
+The means and the register skew are the sign-off's figures of run r31 (the
+fast-corner mean is its port-skew reference), and the ranges are the routed
+clock check's on the same layouts (run r32). Both revisions give the same
 figures. The specification allows 350 ps
 of insertion and 80 ps of skew.
 
@@ -84,13 +84,13 @@ AHB-Lite, ``irq``   1,000 ps (50%) each way in the   unchanged
 
 Every input is also held for hold checks at a minimum input delay of 0 ps,
 that is, an input may change at the mean clock arrival but not before. The
-thinnest margin against that is at the scan inputs: ``scan_in[16]`` into the
-first flop of chain 16 has 7.6 ps of hold slack at the fast corner (runs
-r07 and r08), so the parent's path from its scan source to ``scan_in[16]`` must be
-at least -7.6 ps, in practice any path with a flop and a wire. The other
-scan inputs have more. At the fast corner the ingest inputs have 25.0 ps
-and ``cor_ready`` 42.9 ps in the ECO revision (30.1 ps in the base), from
-the ECO change report of run r08.
+block's worst hold slack at the fast corner is +9.6 ps in both revisions
+(run r31), and every input path has at least that much, so a parent path of
+-9.6 ps or more into any input is safe, in practice any path with a flop and
+a wire. On the flow's extraction the ingest inputs have 28.8 ps and
+``cor_ready`` 54.1 ps in the ECO revision (41.8 ps in the base), from the
+ECO change report of run r30. The scan inputs were not timed one by one on
+these layouts.
 
 Resets
 ------
@@ -122,8 +122,8 @@ Power
 The block is fed through its M9 block pins. The grid is sized for about
 80 mW at the typical corner, of which the 16 SRAMs draw about 60 mW with the
 specification's macro powers added. The block's own static drop is 1.02% of
-the supply on VDD and 0.92% on VSS in both revisions (runs r07 and r08,
-7.1 mV worst at a boundary bank), fed at its M9 pins. A parent's drop to those pins adds to it, so the
+the supply on VDD and 0.92% on VSS in both revisions (run r31,
+7.15 mV worst at a boundary bank), fed at its M9 pins. A parent's drop to those pins adds to it, so the
 parent keeps its share within the remaining 1.98% of the 3% limit.
 
 Speed grade at 1 GHz
@@ -150,30 +150,28 @@ AHB-Lite, ``irq``   1,000 ps (50%) each way in the 2.0 ns fabric
                     period, as in the base
 ==================  ===============================================
 
-The ingest inputs keep +49.4 ps of setup slack at the slow corner at 550 ps
-outside, on the flow's own extraction (run r13), so the aggregator's side
-has no more than 550 ps; the block's worst path is inside it (the commit
-pick, +27.1 ps at sign-off).
+Every path of the speed grade keeps at least +39.6 ps of setup slack at
+the slow corner (run r31), the ingest inputs at 550 ps outside among them,
+so the aggregator's side has no more than 550 ps.
 
 ==============================  ===========================  ===================
 Core clock at the registers     Slow corner                  Fast corner
 ==============================  ===========================  ===================
-mean insertion                  239 ps                       144 ps
-range, registers and SRAM       238 to 271 ps                137 to 160 ps
+mean insertion                  252 ps                       152 ps
+range, registers and SRAM       252 to 283 ps                145 to 173 ps
 clock pins
-skew                            34 ps (33 ps with SRAMs)     23 ps
+skew                            31 ps (31 ps with SRAMs)     28 ps
 ==============================  ===========================  ===================
 
-The means and the register skew are the sign-off's figures of run r13, and
-the ranges the routed clock check's on the same layout. A parent that runs
-the speed grade balances its trees to 239 ps at the slow corner, 12 ps later
-than for release 1.0's revisions. Hold at the inputs is held at a minimum
-input delay of 0 ps, as in the base; the thinnest input is ``scan_in[16]``
-into the first flop of chain 16, with +11.6 ps at the fast corner on the
-flow's extraction (run r13).
+The means and the register skew are the sign-off's figures of run r31, and
+the ranges the routed clock check's on the same layout (run r32). A parent
+that runs the speed grade balances its trees to 252 ps at the slow corner,
+15 ps later than for the base. Hold at the inputs is held at a minimum
+input delay of 0 ps, as in the base; no path of the speed grade has less
+than +8.9 ps of hold slack at the fast corner (run r31).
 
-The speed grade draws 78.5 mW on the workload at the typical corner (run
-r13), of which 69.1 mW is the specification's SRAM estimate, and its static
+The speed grade draws 79.7 mW on the workload at the typical corner (run
+r31), of which 69.1 mW is the specification's SRAM estimate, and its static
 drop is 1.10% on VDD and 0.99% on VSS at the M9 pins. A parent's drop to those
 pins adds to it, so the parent keeps its share within the remaining 1.90% of
 the 3% limit for the speed grade.
@@ -221,19 +219,19 @@ AHB-Lite and ``irq`` 1,000 ps each way.
 ==============================  ===========================  ===================
 Core clock at the registers     Slow corner                  Fast corner
 ==============================  ===========================  ===================
-mean insertion                  227 ps                       140 ps
-range, registers and SRAM       226 to 250 ps                133 to 151 ps
+mean insertion                  232 ps                       141 ps
+range, registers and SRAM       235 to 253 ps                137 to 153 ps
 clock pins
-skew                            24 ps (24 ps with SRAMs)     19 ps
+skew                            21 ps (18 ps with SRAMs)     17 ps
 ==============================  ===========================  ===================
 
-The mean and the register skew are the sign-off's figures of run r24, the
-ranges and the fast corner's mean the routed clock check's on the same
-layout (run r25). The insertion is within 1 ps of the base's, so a parent
-balances its trees to 228 ps at the slow corner for either.
+The means and the register skew are the sign-off's figures of run r31, the
+ranges the routed clock check's on the same layout (run r32). The insertion
+is 5 ps below the base's, so a parent that builds both balances each to its
+own figure (232 ps and 237 ps at the slow corner).
 
-The derivative draws 73.6 mW on the workload at the typical corner (run
-r24), as the base does. Its static drop is 0.83% on VDD and 0.81% on VSS at
+The derivative draws 74.3 mW on the workload at the typical corner (run
+r31), about as the base does. Its static drop is 0.83% on VDD and 0.82% on VSS at
 the M9 pins, worst at the boundary banks, so the parent keeps its share
 within the remaining 2.17% of the 3% limit. Its grid's straps stand at
 other offsets than the base's, and its M9 block pins with them.
@@ -361,19 +359,19 @@ a slack fails the check.
 Difference, view minus block   Bound       Mechanism
 =============================  ==========  ===========================================
 tighter, a check that the      5 ps        The model's own arcs. Measured up to
-model writes                               0.85 ps (run r27).
-tighter, a spliced             18.5 ps     The ideal-clock model looks the capture
+model writes                               0.84 ps (run r32).
+tighter, a spliced             19 ps       The ideal-clock model looks the capture
 ideal-clock check                          register's setup time up at a clock slew of
                                            zero, the block at the slew of its tree.
-                                           The flops' tables give up to 18.42 ps
+                                           The flops' tables give up to 18.91 ps
                                            between zero and the runs' largest
-                                           clock-pin slew (45.80 ps at the slow
+                                           clock-pin slew (47.60 ps at the slow
                                            corner). ``make views-correlation``
                                            derives this again from each run's slews
                                            and fails if it exceeds the bound.
-                                           Measured up to 16.27 ps.
+                                           Measured up to 12.64 ps.
 looser, any row                0.3 ps      A looser view hides a miss from the parent.
-                                           Measured up to 0.24 ps.
+                                           Measured up to 0.28 ps.
 =============================  ==========  ===========================================
 
 Ideal clocks on the block side, with the parent's numeric port delays,
@@ -389,46 +387,44 @@ pin is held at 1, so the registers behind the gates would be untimed on the
 block side. The block side therefore holds the flops' SE pins at the mode's
 value and leaves the gates' SE pins free.
 
-Every row of the 24 runs agreed in run r27 (commit 182c66e, builds of
-release 1.3, views rewritten). The differences over all builds, modes and
-corners, in ps:
+Every row of the 24 runs agreed in run r32 (commit 264afd7's bound, the
+layouts of run r30 and their views). The differences over all builds, modes
+and corners, in ps:
 
 =====================  ================  ================
 Row                    Setup             Hold
 =====================  ================  ================
-ingest                 -0.16 to +0.06    -0.14 to +0.18
-``ing_ready``          -0.85 to -0.13    -0.40 to +0.06
-correction             -0.43 to +0.01    -0.10 to +0.10
-AHB-Lite               -0.81 to -0.01    -0.01 to +0.03
-``irq``                -0.21 to -0.03    -0.07 to +0.03
-scan                   -0.08 to +0.24    -0.15 to +0.12
-resets                 -0.04 to +0.04    -0.03 to +0.03
-spliced ``core_rst_n``  -13.00 to -3.39   none
-spliced ``fab_rst_n``   -16.27 to -5.79   none
-spliced ``scan_en``     -7.04 to -1.33    none
+ingest                 -0.06 to +0.06    -0.14 to +0.08
+``ing_ready``          -0.84 to +0.28    -0.46 to +0.08
+correction             -0.67 to +0.16    -0.07 to +0.07
+AHB-Lite               -0.07 to +0.02    -0.02 to +0.02
+``irq``                -0.16 to -0.03    -0.08 to +0.01
+scan                   -0.04 to +0.11    -0.13 to +0.09
+resets                 -0.13 to +0.07    -0.02 to +0.11
+spliced ``core_rst_n``  -12.64 to -3.50   none
+spliced ``fab_rst_n``   -11.76 to -5.00   none
+spliced ``scan_en``     -6.32 to -1.09    none
 =====================  ================  ================
 
 The check runs at the views' own condition, with no input transition at the
 ports. A probe with 30 ps at every input, between two index points of the
-model, read two scan rows 0.32 and 0.34 ps looser (run r27). A parent that
+model, read two scan rows 0.32 and 0.34 ps looser on release 1.4's layouts
+(run r27), and was not run on those of run r30. A parent that
 drives the ports with a real slew should allow about 0.1 ps more.
 
 ``make views-correlation-selftest`` reads the base's fast functional view in
 place of its slow one and must fail on that run. It then sets one view
 figure of the base's slow functional run against the block's and must fail
 on each bound: a group 5.1 ps tighter, a group and a spliced check 0.4 ps
-looser, and a spliced check 18.6 ps tighter. The bound's derivation must
+looser, and a spliced check 19.1 ps tighter. The bound's derivation must
 fail at 10 ps.
 
 Clock-tree cells
 ~~~~~~~~~~~~~~~~
 
-The kit's clock inverters (``CKINVDC*``) belong to the clock tree. The
-flow's don't-use list leaves them free for signal repair, which put 37 on
-data nets of the compact derivative (five of them on scan chains) and one on
-the speed grade. On a data net such a cell has a high input capacitance, and
-it can mislead a trace that stops at clock cells. A layout built after
-release 1.4 must have none on data nets, and its flow puts them on the
-don't-use list of repair. ``make clock-cells-check`` holds each layout to
-its count (0, 0, 1 and 37 for the four layouts of release 1.3, none for a new
-one). The four released layouts are not rebuilt for it.
+The kit's clock inverters (``CKINVDC*``) belong to the clock tree. On a data
+net such a cell has a high input capacitance, and it can mislead a trace
+that stops at clock cells. The flow puts them on the don't-use list, and
+``make clock-cells-check`` holds every layout to none on data nets. The
+layouts of run r30 have none (the layouts of release 1.4 carried 37 in the
+compact derivative and one in the speed grade, placed by signal repair).

@@ -32,6 +32,11 @@ worst window (32 entries)              about 980    fetch 185, sweeps 624, write
 defect rate at which a source window   0.6 %        32 / (45 x 112) per detector
 holds 32 defects                                    and round
 syndrome history per patch             240 rounds   16 segments of 15 rounds
+wait of a closing window after the     5.5 us       2 x 974 + 2 x 992 + 1,025 cycles:
+streams of all eight patches end                    last sources and sinks behind four
+together                                            engines each, then the closing
+streams kept per patch                 7            the seventh later stream starts at
+                                                    least 6 us after the last round
 =====================================  ===========  ===================================
 
 Above about 0.6% detection events per detector per round, overflow becomes
@@ -42,10 +47,10 @@ flags the window.
 accepted 3 to 5, with ``2 * NUM_ENGINES`` patches served. Only 4 keeps the 16
 macros.
 
-The planned size is 50,000 cells. Synthesis at ``NUM_ENGINES`` = 4 gives
-51,849 cells (run r06). The specification's limits set ``cells`` to 100,000,
-a ceiling twice the plan. The sign-off's size check reads that setting as
-the planned figure and allows synthesis up to 1.5 times it.
+The planned size is 50,000 cells, and the specification's limits set
+``cells`` to that figure. The sign-off's size check allows synthesis up to
+1.5 times the setting, 75,000 cells. Synthesis at ``NUM_ENGINES`` = 4 gives
+54,281 cells (run r31), 2,432 more than before the scheduler's stream queues.
 
 Memories
 --------

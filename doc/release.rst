@@ -1,3 +1,70 @@
+Release 1.5
+===========
+
+Release 1.5 repairs the ingest's flow control and re-closes the four builds
+on the repaired RTL (commit 7b27e25, the RTL freeze). A first beat of a
+stream was held until its patch's previous stream had its closing window
+built, and the single head register then held every patch: under the rated
+load, with all eight streams ending in one microsecond and the next ones
+starting a microsecond later, ``ing_ready`` fell for up to about 550 cycles
+at each turnover. The scheduler now queues up to six later streams per
+patch, and a first beat is held only while seven streams of its patch wait
+for their closing windows (the datapath description, section Scheduler).
+
+* The bench's ``workload`` run is the rated load with stream turnovers,
+  both spacings of the eight rounds, 0.8% events and a noisy detector in
+  each patch; it fails on the RTL of release 1.4 with ``ing_ready`` low for
+  3,235 cycles. ``cor_hold`` checks the seven-stream hold on every patch.
+  Every run prints its largest cycle field, and a goal on
+  ``bench_max_cycles`` holds all twelve runs to 1,200 cycles.
+* The four layouts were built again (run r30): the strip above each
+  boundary-bank pair and the compact derivative's taller band keep global
+  routing free of overflow, the flow no longer uses the kit's clock
+  inverters, and the routed-database ECO stage buffers a signal port that
+  the repair left bare (one, ``ing_valid`` in the speed grade). The ECO
+  revision was made again by its script on the new base. No ECO script or
+  patch was retired.
+* The specification's limits set ``cells`` to the planned 50,000, the
+  unread-input allowance on ``ahb_hwdata`` names the unread bits one by one,
+  and the interface specification answers eight questions that it left
+  open.
+
+Release runs
+------------
+
+The figures of release 1.5 come from run r31, the whole sign-off of the four
+levels with ``--record`` on commit c3c5b73, and run r32, the project's
+checks and the release bars of the four levels on the same commit and
+layouts. Both ran in the working folder on builds made from the committed
+files; no clean-checkout ``make signoff`` was run for this release.
+
+@TABLE@
+
+Listed misses and weaknesses
+----------------------------
+
+No limit of the specification is missed, no project check misses, and the
+pending list is empty. The weaknesses of release 1.4 hold, with these
+changes:
+
+* The clock inverters on data nets are gone from all four layouts.
+* Four mutants survive: two in the scheduler's stream queues, equivalent by
+  argument only, and the boundary-bank enable and row-crossbar order
+  mutants of earlier draws, covered by assertions (the verification
+  document, section Mutants).
+* Queue entry 5 of every patch is never written: at most five ended
+  streams wait beside the newest, which counts in a register of its own, so
+  entries 0 to 4 suffice. The 64 registers of entry 5 are dead and kept.
+* The claim that no beat is held under the rated load for any stream
+  lengths rests on the plan's derivation from the engine's bounds (section
+  Rates and sizes). The bench samples 90-round streams with runs of 1- to
+  3-round streams behind them, on one seed.
+* A held beat is checked against its patch tag in every cycle, and no bench
+  case drops a held beat whose patch is disabled while it waits.
+* The views' looser reading between the model's index points at a 30 ps
+  input transition was measured on release 1.4's layouts (run r27) and not
+  again.
+
 Release 1.4
 ===========
 

@@ -110,8 +110,10 @@ Runs
 The sign-off command runs the bench once for each entry below, with
 ``+period_ns`` added last. A run passes when its last line is ``BENCH PASS``.
 Every failure prints a line that starts with ``BENCH FAIL``, and a watchdog
-ends a run that is still going after 300 us of simulated time (400 us for
-``workload``, 600 us for ``random``).
+ends a run that is still going after 300 us of simulated time (800 us for
+``workload``, 600 us for ``random``). Every run prints ``FIGURE cycles``, the
+largest cycle field of its end records, so the sign-off's
+``bench_max_cycles`` is the largest over all twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -121,12 +123,19 @@ ends a run that is still going after 300 us of simulated time (400 us for
      - Stimulus
      - Checks beyond the scoreboard
    * - ``+test=workload``
-     - eight patches of 150 rounds, one beat every 112.5 core cycles with the
-       patches in turn, 0.3% detection events, three source and three sink
-       windows filled to exactly 32 entries, ``cor_ready`` high, registers
-       polled in the background
-     - ``ing_ready`` never low after reset, no stall cycle, the filled windows
-       arrive; prints ``FIGURE window_cycles`` and ``FIGURE stall_cycles``
+     - the rated load with stream turnovers: one round per patch per
+       microsecond, all eight patches ending their streams in one
+       microsecond and starting the next a microsecond later, in four
+       phases (489 us): rounds back to back at 0.8% detection events;
+       back to back with one detector of each patch set in every round;
+       back to back, then spread, with that noisy detector; spread at 0.8%
+       (patch ``p`` at ``p`` x 125 ns plus up to 20 ns). Streams of 90
+       rounds, each followed by runs of 1- to 3-round streams. ``cor_ready``
+       high, ``CTRL`` at its reset value, registers polled in the background
+     - ``ing_ready`` high in every core cycle after reset (each low span fails
+       the run with its length and time), at least 64 windows of 32 entries;
+       prints ``FIGURE window_cycles`` (largest cycle field) and
+       ``FIGURE stall_cycles`` (core cycles with ``ing_ready`` low)
    * - ``+test=worst``
      - chains of 32 defects at unit spacing, so that each sweep resolves one
        pair, in closing, source and sink windows of all eight patches at once;
@@ -166,9 +175,13 @@ ends a run that is still going after 300 us of simulated time (400 us for
      - full windows and then 300-round streams on all patches while
        ``cor_ready`` stays low for 6,000 cycles, so that the history fills; a
        receiver that raises ``cor_ready`` only after ``cor_valid``;
-       ``CTRL.enable`` low with a new stream and with a history that fills
-     - a record is offered while held; with dispatch stopped, no record, the
-       new stream's first beat and round 241 held, ``STATUS`` bit 16
+       ``CTRL.enable`` low while each patch in turn sends eight streams (50,
+       6, 1, 4, 20, 2, 8 and 6 rounds) with a stream of another patch behind
+       them, and with a history that fills
+     - a record is offered while held; with dispatch stopped, no record, all
+       91 rounds of the first seven streams taken and the eighth stream's
+       first beat held with the other patch's beats behind it, round 241
+       held, ``STATUS`` bit 16
    * - ``+test=ahb``
      - reset values, writable bits, writes to read-only and unmapped words,
        IDLE and BUSY transfers, pipelined reads and writes, a read right behind
@@ -245,10 +258,11 @@ itself, so the contention reached is measured by the assertion run (section
 Internal assertions). ``worst`` prints the largest cycle field of these
 cases (``worst: largest cycle field under boundary bank contention``). It is
 294 in the logs of the sign-off's bench and of ``make bench-assertions``,
-against 562 for the rest of the run. The sign-off's figures come from
-``workload`` and do not move: ``signoff run signoff/wfu.toml --only
-lock,design,bench`` gives ``bench_window_cycles`` 285 and
-``bench_stall_cycles`` 0, as before, with all 12 runs passing.
+against 562 for the rest of the run. The sign-off takes
+``bench_window_cycles`` and ``bench_stall_cycles`` from ``workload`` and
+``bench_max_cycles`` from all twelve runs. In run r31 they are 562, 0 and
+562: the workload's noisy-detector windows reach the same 562 cycles as the
+chains of ``worst``.
 
 Scoreboard
 ----------
@@ -272,7 +286,7 @@ and the rules below apply.
 * No record of another patch may arrive between a window's first record and
   its end record.
 * The cycle field must not exceed 1,200 in any run. The largest value is kept
-  for ``FIGURE window_cycles``.
+  for ``FIGURE cycles``.
 * At the end of a run no record may wait for its end record and no expected
   window may be missing.
 
@@ -821,36 +835,35 @@ from reset.
 Mutants
 -------
 
-Run r15 (``signoff run signoff/wfu.toml --only
-lock,design,bench,coverage,mutants`` on commit aa22ed2, after the boundary
-contention cases were added to ``worst``) gave the figures below. They are
-those of the whole sign-off runs r07 (base) and r08 (ECO revision), which
-were made before those cases.
+The whole sign-off of the base in run r31 (commit 2d7c0dc) gave the figures
+below.
 
 ==============================  ======================================
 Figure                          Value
 ==============================  ======================================
-``bench_window_cycles``         285
+``bench_window_cycles``         562
 ``bench_stall_cycles``          0
-Mutants over all modules        29 of 30 caught (bar 26), 1 more set
+``bench_max_cycles``            562
+Mutants over all modules        30 of 30 caught (bar 26), 1 more set
                                 aside and redrawn
-Mutants in control logic        18 of 20 caught (bar 14), 2 more
+Mutants in control logic        16 of 20 caught (bar 14), 2 more
                                 replaced as equivalent and 1 set
                                 aside
-Line and branch coverage        100% (1,109 lines) and 100% (428
+Line and branch coverage        100% (1,151 lines) and 100% (437
                                 branches)
-Run time of the mutant check    287 s on 6 cores
+Run time of the mutant check    831 s on 12 cores
 ==============================  ======================================
 
-The mutants are drawn as before and the same three survive. The sign-off
+Four mutants survive. Two lie in the scheduler's stream queues and change
+nothing that an input sequence can reach; the other two are the survivors of
+earlier draws in the boundary bank and the row crossbar. The sign-off
 simulates each mutant in a flattened model of the unit, where only the ports
 and the macro pins are left, and the bench may look at neither the macro pins
-nor anything inside the design. None of the three changes an output in a way
+nor anything inside the design. None of the four changes an output in a way
 that the specification fixes, so no check of the sign-off's bench can catch
-them, and its mutant check still counts them as survivors. Each is covered
-as the table says: the matcher mutant by a proof that it is equivalent
-(section Matcher proof), the two others by rules of the assertion run, which
-fail when they are planted as faults (section Internal assertions).
+them, and its mutant check counts them as survivors. Each is covered as the
+table says. The matcher mutant of earlier draws, which the proof of section
+Matcher proof shows equivalent, is not in this draw.
 
 .. list-table::
    :header-rows: 1
@@ -859,13 +872,20 @@ fail when they are planted as faults (section Internal assertions).
    * - Mutant
      - Effect
      - Covered by
-   * - ``wfu_matcher``, engine 2: ``pipeline_empty`` without the broadcast
-       and distance stages
-     - None. The state in which ``done`` would differ is unreachable after
-       reset for every input sequence (section Matcher proof), so the
-       mutant is equivalent to the RTL and no test can catch it.
-     - ``make proof``, assertion ``matcher_empty``; self-test with
-       ``matcher_sweep_early``
+   * - ``wfu_sched``: ``stored && store_first && !active`` stuck at 0 in the
+       logic of ``newest_rounds_q``
+     - None. A first round stored while its patch has no stream sets the
+       round count of the newest queued stream to 1. That count is read only
+       while a stream is queued, and the first stream to be queued sets it
+       to 1 again. The argument is not a proof.
+     - none; equivalent by argument
+   * - ``wfu_sched``: the write of queue entry 5 stuck off
+     - None. Entry 5 is written only when a stream starts with six streams
+       already queued behind the current one, and the ingest holds such a
+       first beat while seven streams of the patch wait. Entry 5 is never
+       written, so its 8 registers per patch are dead. The argument rests on
+       the ingest's count and is not a proof.
+     - none; equivalent by argument
    * - ``wfu_boundary_bank``, bank 2: ``enable_q`` stuck at 1
      - Only the macro pins change. While the bank is idle the SRAM repeats
        the last access that the bank registered, because the address, write
@@ -904,7 +924,7 @@ fail when they are planted as faults (section Internal assertions).
      - ``make bench-assertions``, rule ``grant_order``;
        ``row_order_stuck`` fails 8 of 12 runs
 
-The other survivors of the previous run are now caught.
+Survivors of earlier draws and of a first run on this RTL that are now caught:
 
 .. list-table::
    :header-rows: 1
@@ -913,6 +933,10 @@ The other survivors of the previous run are now caught.
    * - Mutant
      - Run
      - Case that catches it
+   * - ``wfu_sched``: bit 0 of queue entry 2's round count stuck at 1
+     - ``cor_hold``
+     - eight streams of every patch in turn with dispatch stopped; with the
+       case on patch 2 alone the mutant survived a first run
    * - ``wfu_ingest``: release of history segment 0 of patch 7 by engine 2 lost
      - ``core_reset``
      - history wrap after a reset, with the first source window of each
@@ -964,9 +988,20 @@ Not covered
   weakness of the sign-off's bench, because it changes only the macro pins.
   The assertion run checks the enable rule of all sixteen SRAMs and catches
   that mutant.
-* The matcher survivor, which is equivalent to the RTL, so no test can catch
-  it. The k-induction proof of section Matcher proof shows that no input
-  sequence reaches the state where it would differ.
+* The two scheduler survivors, which are equivalent to the RTL by argument
+  only. No proof of the ingest's stream count against the scheduler's queue
+  is written, and queue entry 5, which is never written, is kept in the
+  design.
+* The matcher survivor of earlier draws, which is equivalent to the RTL. The
+  k-induction proof of section Matcher proof shows that no input sequence
+  reaches the state where it would differ.
+* The rated load is sampled, not proven, for stream lengths: the workload
+  sends 90-round streams with runs of 1- to 3-round streams behind them, on
+  one seed. The plan derives the wait of a closing window from the engine's
+  bounds (section Rates and sizes).
+* The rule that a held beat is checked against its patch tag in every cycle,
+  so that it is dropped when its ``patch_enable`` bit is cleared while it
+  waits, has no case of its own.
 * The row crossbar survivor is covered for the stimulus of the assertion
   runs only. Its effect on a window's cycle count is bounded by an estimate,
   not by a proof. A k-induction proof of ``grant_order`` on ``wfu_xbar`` would
