@@ -38,7 +38,21 @@ checks and the release bars of the four levels on the same commit and
 layouts. Both ran in the working folder on builds made from the committed
 files; no clean-checkout ``make signoff`` was run for this release.
 
-@TABLE@
+=====================  ===============  ===============  ===============  ===============
+Run                    ``wfu``          ``wfu_eco``      ``wfu_1g``       ``wfu_compact``
+=====================  ===============  ===============  ===============  ===============
+whole sign-off, r31    SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,
+                       30               31               31               30
+``--release``, r32     SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,
+                       31               32               32               31
+project checks, r32    pass             pass             pass             pass
+=====================  ===============  ===============  ===============  ===============
+
+Not applicable: antenna (the kit has no antenna rules) and levels on every
+level, and frozen on ``wfu`` and ``wfu_compact``; record in the runs of r31,
+which wrote the figures, and passed against them in r32. ``rebuilt`` passed
+7 of 7 on each level and ``faults`` 3 of 3. The CI command passed on a
+clean clone of commit c898a5a with an empty HOME in 21 min 26 s.
 
 Listed misses and weaknesses
 ----------------------------

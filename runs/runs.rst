@@ -39,6 +39,10 @@ r27    182c66e  views, bench    n/a       n/a    n/a        n/a       n/a    n/a
                 [14]
 r28    182c66e  CI [15]         n/a       n/a    n/a        n/a       n/a    n/a
 r29    e1deafe  release [16]    +83.8     0      +9.9       0         0      8,857 um²
+r30    5882dff  GDS [17]        +32.3     0      +8.5       0         0      n/a
+r31    c3c5b73  GDS, sign-off   +49.6     0      +9.6       0         0      9,297 um²
+                [18]
+r32    264afd7  release [19]    +49.6     0      +9.6       0         0      9,297 um²
 =====  =======  ==============  ========  =====  =========  ========  =====  ==========
 
 [1] Before the clock tree, with ideal clocks. [2] An earlier netlist of the datapath, with the
@@ -63,6 +67,12 @@ the views' correlation and of the bench on release 1.3's layouts, rebuilt in the
 folder; commits 8dbc624 to 182c66e. [15] The CI command on a clean clone, 15 min 17 s.
 [16] As [13], release 1.4: every project check passed and the command exited 0; the figures
 are the derivative's, and the four layouts equal run r26's.
+[17] The four layouts on the RTL with the scheduler's stream queues (commit 7b27e25), built in
+the working folder; the figures are the base's on the flow's extraction, after a first attempt on
+a draft of the queue that overflowed global routing. [18] The whole sign-off of the four levels
+with ``--record``, after the ECO stage's port buffer on the speed grade (commit 016ddb6); the
+figures are the base's. [19] The project's checks and the release bars of the four levels on run
+r31's layouts, in the working folder.
 
 Run r08 is the ECO revision (``wfu_eco``) on the routed base of r07.
 Runs r10 to r13 are the 1 GHz speed grade (``wfu_1g``, core clock at 1.000 ns). Run r11's
@@ -75,4 +85,4 @@ its whole sign-off, r24 with ``--record``.
 Records: :doc:`r03`, :doc:`r05` (with r04), :doc:`r06`, :doc:`r07`, :doc:`r08`, :doc:`r09`,
 :doc:`r11` (with r10), :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16` (with r17),
 :doc:`r21` (with r18 to r20), :doc:`r24` (with r22, r23 and r25), :doc:`r26`, :doc:`r27` (with
-r28), :doc:`r29`.
+r28), :doc:`r29`, :doc:`r30`, :doc:`r31`, :doc:`r32`.

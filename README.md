@@ -14,119 +14,111 @@ utilization.
 
 ![ECO revision floorplan](doc/floorplan_eco.png)
 
-The picture shows the ECO revision of commit 4e1d23a (`make floorplan-picture`): the 16 SRAM
-banks with their names, the placed logic cells without routing, the port groups on their edges,
-and the correction pins below the ECO corridor on the south edge, where the base has them on the
-east edge ([doc/floorplan.png](doc/floorplan.png)). The speed grade has the base's pins, macros and
-grid ([doc/floorplan_1g.png](doc/floorplan_1g.png), run r13). The compact derivative has its own
-outline, macro places and pin map ([doc/floorplan_compact.png](doc/floorplan_compact.png), run
-r24): the bank row flush with the north edge, the boundary and matching banks on the south edge,
-and the ingest and correction pins in bit order.
+The picture shows the ECO revision of run r30 (`make floorplan-picture` on its routed DEF): the
+16 SRAM banks with their names, the placed logic cells without routing, the port groups on their
+edges, and the correction pins below the ECO corridor on the south edge, where the base has them
+on the east edge ([doc/floorplan.png](doc/floorplan.png)). The speed grade has the base's pins,
+macros and grid ([doc/floorplan_1g.png](doc/floorplan_1g.png)). The compact derivative has its own
+outline, macro places and pin map ([doc/floorplan_compact.png](doc/floorplan_compact.png)): the
+bank row flush with the north edge, the boundary and matching banks on the south edge, and the
+ingest and correction pins in bit order. The routed base is in [doc/layout.png](doc/layout.png).
+All five pictures are of the layouts of run r30.
 
 ## Targets and results
 
-The base and ECO figures are from release run r09: `make signoff` from a clean checkout of
-commit 4e1d23a with an empty build folder, which rebuilt both revisions, ran the whole sign-off
-and the release bars of `wfu` and `wfu_eco` and the project's checks (marked with their `make`
-target); they equal runs r07 (base) and r08 (ECO). The speed grade's figures are from run r13,
-its whole sign-off with `--record` on commit 28a5aa8, and its checks (`make wfu_1g-checks`,
-`make wfu_1g-floorplan-check`). The compact derivative's figures are from run r24, its whole
-sign-off with `--record` on commit 96fa974, and run r25, its checks (`make wfu_compact-checks`)
-and the views' correlation on commit 58caeea. All are recorded in `runs/signoff.csv`; excerpts are in `runs/`.
-Release runs r16 (commit 7c08b23), r26 (commit 604ed63) and r29 (commit e1deafe) rebuilt the
-same layouts, file for file, and passed the record check on each level, so these figures are
-those of releases 1.2 to 1.4; the rows on assertions, the proof and the views name their own
-runs.
+The figures are those of run r31, the whole sign-off of the four levels with `--record` on
+commit c3c5b73, and run r32, the project's checks (marked with their `make` target) and the
+release bars of the four levels on the same layouts. The layouts are those of run r30, built in
+the working folder from the committed files. All sign-off figures are recorded in
+`runs/signoff.csv`; excerpts are in `runs/`.
 
 | Target | Specification or plan | Base (`wfu`) | ECO (`wfu_eco`) | 1 GHz (`wfu_1g`) | Compact (`wfu_compact`) |
 |---|---|---|---|---|---|
-| Setup slack, slow corner, `func` | ≥ 0 | +58.5 ps | +58.5 ps | +27.1 ps at 1.000 ns | +83.8 ps |
-| Hold slack, fast corner | ≥ 0 | +7.6 ps | +7.6 ps | +9.2 ps | +9.9 ps |
+| Setup slack, slow corner, `func` | ≥ 0 | +49.6 ps | +49.6 ps | +39.6 ps at 1.000 ns | +86.5 ps |
+| Hold slack, fast corner | ≥ 0 | +9.6 ps | +9.6 ps | +8.9 ps | +8.0 ps |
 | Ingest input budget | 500 ps (45%) base, 610 ps (55%) ECO | 611 ps (55%) in the constraints | 611 ps (55%) | 550 ps (55%) in the constraints; specification 450 ps (45%) | 611 ps (55%) in the constraints |
 | Correction output budget | 445 ps (40%) base, 555 ps (50%) ECO | 444 ps (40%) | 555 ps (50%) | 400 ps (40%) | 444 ps (40%) |
 | `cor_ready` input budget | 500 ps (45%) | 500 ps | 500 ps | 450 ps (45%) | 500 ps |
 | AHB-Lite, `irq` budgets | 1,000 ps (50% of 2.0 ns) | 1,000 ps | 1,000 ps | 1,000 ps | 1,000 ps |
-| Worst output path at its budget | ≥ 0 | +223.9 ps (`ing_ready`) | +123.0 ps (`cor_valid`) | +191.5 ps (`scan_out[10]`) | +210.3 ps (`cor_valid`) |
-| Core clock insertion, registers | ≤ 350 ps (plan 300) | 228 ps mean | 228 ps mean | 239 ps mean | 227 ps mean |
-| Core clock skew, registers | ≤ 80 ps (plan 50) | 30.7 ps | 30.7 ps | 34.4 ps | 23.7 ps |
-| Insertion and skew with SRAM clock pins, slow (`make clock-check`) | plan 300 ps, 50 ps | 256.4 ps latest, 29.3 ps | 256.4 ps latest, 29.3 ps | 270.6 ps latest, 33.1 ps | 250.4 ps latest, 24.1 ps |
-| Port register skew, from the mean arrival | ≤ 55.6 ps (5% of the period) | 18.9 ps | 18.9 ps | 19.9 ps (limit 50 ps, 5% of 1.000 ns) | 12.3 ps |
-| Clock slew, typical corner | ≤ 60 ps | 26.4 ps | 26.4 ps | 32.9 ps | 26.5 ps |
-| Cells after synthesis (`NUM_ENGINES` = 4) | planned 50,000; the limit's setting 100,000 is read as the plan, ×1.5 allowed | 51,849 | 51,849 | 52,736 | 51,849 (the base's netlist) |
-| Cells after routing (taps, decaps, fillers aside) | | 60,082 (8,855 um²) | 60,134 (8,862 um²) | 60,845 (8,933 um²) | 59,385 (8,857 um²) |
-| Starting utilization, cells after the scan swap and macros over the core (`make floorplan-check`) | 53% | 53.2% | 53.2% | 53.4% | 65.1% (65% for the derivative) |
+| Worst output path at its budget | ≥ 0 | +229.8 ps (`ing_ready`) | +140.9 ps (`cor_valid`) | +205.0 ps (`scan_out[6]`) | +201.3 ps (`cor_valid`) |
+| Core clock insertion, registers | ≤ 350 ps (plan 300) | 237 ps mean | 237 ps mean | 252 ps mean | 232 ps mean |
+| Core clock skew, registers | ≤ 80 ps (plan 50) | 23.9 ps | 23.9 ps | 31.1 ps | 20.5 ps |
+| Insertion and skew with SRAM clock pins, slow (`make clock-check`) | plan 300 ps, 50 ps | 267.5 ps latest, 26.6 ps | 267.5 ps latest, 26.6 ps | 282.9 ps latest, 30.7 ps | 252.8 ps latest, 17.5 ps |
+| Port register skew, from the mean arrival | ≤ 55.6 ps (5% of the period) | 15.5 ps | 15.5 ps | 19.2 ps (limit 50 ps, 5% of 1.000 ns) | 11.6 ps |
+| Clock slew, typical corner | ≤ 60 ps | 26.6 ps | 26.6 ps | 36.7 ps | 26.3 ps |
+| Cells after synthesis (`NUM_ENGINES` = 4) | planned 50,000, the limits' setting; ×1.5 allowed | 54,281 | 54,281 | 54,696 | 54,281 (the base's netlist) |
+| Cells after routing (taps, decaps, fillers aside) | | 63,177 (9,297 um²) | 63,231 (9,303 um²) | 65,435 (9,455 um²) | 62,343 (9,262 um²) |
+| Starting utilization, cells after the scan swap and macros over the core (`make floorplan-check`) | 53% | 54.0% | 54.0% | 54.2% | 66.1% (65% for the derivative) |
 | Core aspect ratio | 1.6:1 | 266.70 x 166.70 um, 1.60:1 | unchanged | unchanged | 210.60 x 172.53 um, 1.22:1 (1.2 to 1.6:1 for the derivative) |
 | Die area | ≤ 46,350 um² (frozen outline) | 46,350 um² | 46,350 um² | 46,350 um² | 38,016 um² (≤ 38,150 um² for the derivative) |
-| Utilization, routed (`make utilization-check`) | ≤ 60% | 54.7% | 54.7% | 54.9% | 66.9% (≤ 72% for the derivative) |
-| SLVT share (`make vt-check`) | ≤ 25% | 2.5% | 2.5% | 3.8% | 5.2% |
+| Utilization, routed (`make utilization-check`) | ≤ 60% | 55.7% | 55.7% | 56.1% | 68.0% (≤ 72% for the derivative) |
+| SLVT share (`make vt-check`) | ≤ 25% | 3.3% | 3.2% | 6.3% | 4.2% |
 | Signal layers; power layers | M1 to M7; M8 and M9 power only | M2 to M7 routed (M1 in cells); M8, M9 grid only | same | same | same |
-| ECO cells added plus resized | ≤ 2,000 | | 52 + 0 | |  |
-| ECO cells moved | ≤ 1% of 60,082 placed (600) | | 0 | |  |
+| ECO cells added plus resized | ≤ 2,000 | | 54 + 0 | |  |
+| ECO cells moved | ≤ 1% of the placed cells (held to 600, 1% of run r06's 60,082; 1% of run r30's 63,177 is 631) | | 0 | |  |
 | ECO clock tree (cells, places, sinks, wires) | untouched | | 0 changes | |  |
-| ECO nets routed again | | | 118 | |  |
-| Longest window (`bench_window_cycles`) | ≤ 1,200 | 285 | 285 | 285 | 285 |
-| Ingest stall cycles | 0 | 0 | 0 | 0 | 0 |
-| Power on the workload, typical corner | | 73.5 mW | 73.5 mW | 78.5 mW | 73.6 mW |
-| IR drop, VDD and VSS | ≤ 3% | 1.02%, 0.92% | 1.02%, 0.92% | 1.10%, 0.99% | 0.83%, 0.81% |
+| ECO nets routed again | | | 120 | |  |
+| Longest window over all twelve bench runs (`bench_max_cycles`) | ≤ 1,200 | 562 | 562 | 562 | 562 |
+| Longest window of the workload, the rated load with stream turnovers (`bench_window_cycles`) | ≤ 1,200 | 562 | 562 | 562 | 562 |
+| Core cycles with `ing_ready` low in the workload (`bench_stall_cycles`) | 0 | 0 | 0 | 0 | 0 |
+| Power on the workload, typical corner | | 74.5 mW | 74.5 mW | 79.7 mW | 74.3 mW |
+| IR drop, VDD and VSS | ≤ 3% | 1.02%, 0.92% | 1.02%, 0.92% | 1.10%, 0.99% | 0.83%, 0.82% |
 | DRC, LVS, routing, grid, electrical | clean | pass | pass | pass | pass |
 | Gate simulation, equivalence, RTL check, crossings | pass | pass | pass | pass | pass |
 | Equivalence with the RTL (`make equivalence`, `make eco-equivalence`) | pass | pass (placed netlist) | pass (routed ECO netlist) | pass (routed netlist, `make wfu_1g-checks`) | pass (routed netlist, `make wfu_compact-checks`) |
 | Coverage (lines, branches) | ≥ 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants caught (all, control) | ≥ 85%, ≥ 70% | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 90.0% | 96.7%, 90.0% |
-| Assertions over every bench run (`make bench-assertions`, in CI) | pass | pass, 7 rules (CI on commit e3a84ad) | same RTL | same RTL | same RTL |
-| Matcher rule by k-induction (`make proof`, in CI) | proven | proven (CI on commit e3a84ad) | same RTL | same RTL | same RTL |
-| Timing views against the routed block, every port group and spliced check (`make views-correlation`, r27, equal in r29) | groups within 5 ps tighter, spliced checks within 18.5 ps tighter, any row within 0.3 ps looser | pass: groups 0.81 ps tighter to 0.24 ps looser, spliced 13.00 ps tighter | pass: 0.81 to 0.24, spliced 12.99 | pass: 0.57 to 0.12, spliced 16.27 | pass: 0.85 to 0.18, spliced 12.91 |
-| Committed views rebuilt (`rebuilt`, r29) | equal | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 |
+| Mutants caught (all, control) | ≥ 85%, ≥ 70% | 100%, 80% | 100%, 85% | 100%, 85% | 100%, 85% |
+| Assertions over every bench run (`make bench-assertions`, in CI) | pass | pass, 7 rules | same RTL | same RTL | same RTL |
+| Matcher rule by k-induction (`make proof`, in CI) | proven | proven | same RTL | same RTL | same RTL |
+| Timing views against the routed block, every port group and spliced check (`make views-correlation`, r32) | groups within 5 ps tighter, spliced checks within 19 ps tighter, any row within 0.3 ps looser | pass: groups 0.84 ps tighter to 0.16 ps looser, spliced 12.64 ps tighter | pass: 0.84 to 0.11, spliced 12.64 | pass: 0.46 to 0.28, spliced 11.76 | pass: 0.79 to 0.13, spliced 11.56 |
+| Committed views rebuilt (`rebuilt`, r31) | equal | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 |
+| Clock inverters on data nets (`make clock-cells-check`) | none | 0 | 0 | 0 | 0 |
 | Scan shift through all 17 chains, routed netlist | pass | pass | pass | pass | pass |
+
+The four survivors of the base's mutant run are listed in the verification document, section
+Mutants. The ECO revision's and the speed grade's runs set one of them aside (the scheduler's
+`newest_rounds_q` condition) and keep the other three, so their control figure reads 17 of 20.
 
 ## What is closed and what is open
 
-Release 1.4 is signed off on all four levels. Release run r29, `make signoff` from a clean
-checkout of commit e1deafe with an empty build folder, rebuilt the four builds and their views,
-ran the whole sign-off of each level, the project's checks and the release bars: `wfu` SIGNOFF
-PASS with 31 checks, `wfu_eco` and `wfu_1g` with 32, and `wfu_compact` with 31 (frozen, antenna
-and levels do not apply), each also under `--release`. Every project check passed, the views'
-correlation on all four builds included, and the command exited 0 after 3 h 21 min with a
-peak of 11.2 GB. The four layouts are release 1.3's, file for file (DEF and netlists, the hashes
-of run r26), the committed views equal those rebuilt (`rebuilt` 7 of 7 on each level), and
-`record` passed against runs r07, r08, r13 and r24. `signoff/pending` is empty.
+Release 1.5 is signed off on all four levels. It repairs the ingest's flow control: a first beat
+of a stream was held until its patch's previous stream had its closing window built, and under
+the rated load, with all eight streams ending in one microsecond, `ing_ready` fell for up to
+about 550 cycles at each turnover. The scheduler now queues up to six later streams per patch
+(commit 7b27e25), and the bench's workload, the rated load with stream turnovers at both
+spacings of the eight rounds, fails on the old RTL and passes with no cycle of `ing_ready` low.
 
-Release 1.4 changed no layout. The views are written as the sign-off's timer times gates whose
-inputs share one net, and their correlation, with a bound for each mechanism, passes on all four
-builds (runs r27 and r29, [doc/integration.rst](doc/integration.rst), section Correlation of the
-views). The bench draws the same stimulus in both simulators in all twelve runs, checked in CI
-by `make bench-compare`, and its contention cases cross the boundary on both sides. No bench
-figure moved, and coverage and mutants are as before (runs r27 and r28). `make
-clock-cells-check` counts the clock inverters on data nets (0, 0, 1 and 37 in the four layouts)
-and holds a later layout to none. The CI command passed on a clean clone of commit 182c66e with
-an empty HOME in 15 min 17 s (run r28).
+The four layouts were built again from that RTL (run r30). Whole sign-off runs r31 with
+`--record` on commit c3c5b73 gave SIGNOFF PASS on every level: `wfu` and `wfu_compact` with 30
+checks, `wfu_eco` and `wfu_1g` with 31 (record, antenna and levels do not apply, nor frozen on
+`wfu` and `wfu_compact`). Run r32 gave SIGNOFF PASS under `--release` on all four and ran the project's
+checks: every one passed, the views' correlation after its spliced-check allowance followed the
+bound that the new clock slews give (19 ps; groups within 0.84 ps tighter and 0.28 ps looser).
+`record` passed against run r31 on every level, and `signoff/pending` is empty.
 
-The compact derivative meets every target of the specification in a die of 38,016 um², under
-the goal of 38,150 um², with +83.8 ps of setup at 1.111 ns, from the frozen RTL and the base's
-netlist and constraints. It took two floorplan attempts: with the base's 8 um strip above the
-bank row, the engines spilled over the row and global routing kept one overflowing edge in
-three runs; with the row flush north and the boundary banks flush west it closed
-([runs/r21.rst](runs/r21.rst)). Its review led to a grid centred on its core, north pins kept
-off the M5 straps and a whole pin sequence held by the floorplan check
-([doc/design_review.rst](doc/design_review.rst)). The project's checks of every level now take
-their outline, ratio, insets, corridor, pin rules and routed limit from the level's own settings,
-and their logs on the three released layouts are unchanged. Each project check was seen to fail
-once on a bad input ([doc/checks.rst](doc/checks.rst)). Flat timing across a hierarchy does not
-apply, because every level is a single flat block.
+No ECO script or patch was retired: the routed-database ECO stage (`flow/eco.tcl`) and the ECO
+revision's script (`flow/eco_revision.tcl`) ran again on the new layouts. The ECO stage now also
+buffers a signal port that the repair left bare, which it did once, on `ing_valid` in the speed
+grade. The CI command passed on a clean clone of commit c898a5a in 21 min 26 s (run r32).
 
 Open:
 
-- Two mutants still count as survivors (an idle boundary SRAM's enable stuck at 1, a row
+- Four mutants survive on the base: two in the scheduler's stream queues, equivalent by argument
+  and not proven, and two of earlier draws (an idle boundary SRAM's enable stuck at 1, a row
   crossbar order bit stuck at 0), covered by assertions only.
-- The compact derivative carries 37 clock inverters on data nets, and the speed grade one. The
-  released layouts are not rebuilt for it.
-- Between the model's index points the timing views read up to 0.34 ps looser than the block
-  at a 30 ps input transition (run r27); the correlation check, at zero transition, holds every
-  row to 0.3 ps looser.
+- Queue entry 5 of every patch is never written, so 64 registers are dead; they are kept.
+- That no beat is held under the rated load for any stream lengths rests on the plan's
+  derivation from the engine's bounds; the bench samples 90-round streams with runs of 1- to
+  3-round streams behind them, on one seed. A held beat that is dropped because its patch is
+  disabled while it waits has no bench case.
+- The layouts and sign-off runs of this release were made in the working folder, not by a
+  clean-checkout `make signoff`.
+- The views' looser reading between the model's index points at a 30 ps input transition was
+  measured on release 1.4's layouts (0.34 ps, run r27) and not again.
 
-[doc/release.rst](doc/release.rst) lists these and the other weaknesses of releases 1.4 to 1.0.
+[doc/release.rst](doc/release.rst) lists these and the other weaknesses of releases 1.5 to 1.0.
 
-RTL freeze stands: the RTL is as of commit 4380b7b. The base's outline is fixed in
+RTL freeze stands: the RTL is as of commit 7b27e25. The base's outline is fixed in
 `flow/config.mk` as die (0, 0) to (271.02, 171.02) and core (2.16, 2.16) to (268.86, 168.86), in
 um; the derivative's in `flow/wfu_compact.mk` as die (0, 0) to (214.94, 176.87) and core
 (2.16, 2.16) to (212.78, 174.71). Neither the ECO, the speed grade nor the derivative changed
