@@ -408,9 +408,11 @@ spliced ``scan_en``     -6.32 to -1.09    none
 
 The check runs at the views' own condition, with no input transition at the
 ports. A probe with 30 ps at every input, between two index points of the
-model, read two scan rows 0.32 and 0.34 ps looser on release 1.4's layouts
-(run r27), and was not run on those of run r30. A parent that
-drives the ports with a real slew should allow about 0.1 ps more.
+model, read three rows more than 0.3 ps looser on the layouts of run r30
+(run r32): the ECO revision's correction outputs 0.54 ps at the typical
+corner, and the speed grade's scan ports 0.34 ps (slow) and 0.39 ps (fast,
+shift mode). A parent that drives the ports with a real slew should allow
+about 0.6 ps of optimism in the views.
 
 ``make views-correlation-selftest`` reads the base's fast functional view in
 place of its slow one and must fail on that run. It then sets one view

@@ -75,9 +75,11 @@ changes:
   3-round streams behind them, on one seed.
 * A held beat is checked against its patch tag in every cycle, and no bench
   case drops a held beat whose patch is disabled while it waits.
-* The views' looser reading between the model's index points at a 30 ps
-  input transition was measured on release 1.4's layouts (run r27) and not
-  again.
+* Between the model's index points, at a 30 ps input transition, the views
+  read up to 0.54 ps looser than the block (the ECO revision's correction
+  outputs at the typical corner, run r32), where release 1.4's read 0.34 ps.
+  The check runs with no input transition, where no row reads more than
+  0.28 ps looser.
 
 Release 1.4
 ===========

@@ -74,6 +74,19 @@ their prerequisites. The GDS carries the merge's date, so its file changed;
 its size and the DEF and netlists are unchanged, and the release bars below
 read the new file.
 
+A probe of the same correlation with a 30 ps transition at every input
+(``make views-correlation-probe INPUT_SLEW=30``), between two index points
+of the timing model, read three rows more than 0.3 ps looser:
+
+::
+
+    wfu_eco  func  typical correction            245.76   246.30  +0.54      74.34    73.95  -0.39  FAIL setup 0.54 ps looser
+    wfu_1g   func  slow    scan                  115.02   115.36  +0.34      33.28    33.31  +0.03  FAIL setup 0.34 ps looser
+    wfu_1g   shift fast    scan                 5318.82  5319.21  +0.39      17.45    17.09  -0.36  FAIL setup 0.39 ps looser
+
+It is a probe, not a check; the integration notes ask a parent that drives
+the ports with a real slew to allow about 0.6 ps.
+
 Release bars
 ------------
 

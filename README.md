@@ -113,8 +113,9 @@ Open:
   disabled while it waits has no bench case.
 - The layouts and sign-off runs of this release were made in the working folder, not by a
   clean-checkout `make signoff`.
-- The views' looser reading between the model's index points at a 30 ps input transition was
-  measured on release 1.4's layouts (0.34 ps, run r27) and not again.
+- Between the model's index points, at a 30 ps input transition, the views read up to 0.54 ps
+  looser than the block (the ECO revision's correction outputs, typical corner, run r32); the
+  correlation check runs at zero transition, where every row is within 0.3 ps.
 
 [doc/release.rst](doc/release.rst) lists these and the other weaknesses of releases 1.5 to 1.0.
 
