@@ -116,3 +116,6 @@ frozen on ``wfu`` and ``wfu_compact``.
 The CI command (``.ci/run`` with an empty HOME and a bare environment) then
 passed on a clean clone of commit c898a5a, which holds the code of these
 runs and the run records r30 and r31, in 21 min 26 s.
+
+The CI command passed again on a clean clone of commit 55d52a9, which adds
+only documents and run records, in 18 min 26 s.
