@@ -269,7 +269,10 @@ last source window of each parity.
 
 A stream that starts before the previous stream's closing window is built
 joins a queue of up to six streams per patch, which keeps the number of
-rounds stored and the end of each. The building of a closing window hands
+rounds stored and the end of each. The newest queued stream counts its
+rounds in a register of its own and is the only one that can still be
+running, so five entries per patch hold the round counts of the others.
+The building of a closing window hands
 the patch to the oldest queued stream, whose first segment is the one after
 the closed stream's last, because every stream ends on a segment boundary.
 The ingest counts the streams of each patch from their first store until the
@@ -477,7 +480,7 @@ Unit                     Registers  Largest parts
 ``u_boundary_xbar``      72         owners and order
 ``g_boundary`` (4)       300        write and read data
 ``g_match`` (4)          556        write and read data
-``u_sched``              1,284      stream queues (480), per-patch window
+``u_sched``              1,220      stream queues (416), per-patch window
                                     state, dispatch register, age matrix
 ``u_commit``             754        window table (476), output and holding
                                     registers (130)

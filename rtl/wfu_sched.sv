@@ -56,11 +56,14 @@ module wfu_sched
   logic [NUM_PATCHES-1:0][1:0][4:0] export_right_q;
 
   // streams that started while the current one still has windows to build, oldest first; the
-  // newest counts its rounds in newest_rounds_q, and its entry takes the count when the next starts.
-  // Every queued stream but the newest has ended, and each starts in the segment after the previous
-  // one's last, because a stream ends on a segment boundary.
+  // newest counts its rounds in newest_rounds_q, and its entry takes the count when the next starts,
+  // so QUEUED_STREAMS - 1 entries hold the rest. Every queued stream but the newest has ended, and
+  // each starts in the segment after the previous one's last, because a stream ends on a segment
+  // boundary.
+  localparam int QUEUE_ENTRIES = QUEUED_STREAMS - 1;
+
   logic [NUM_PATCHES-1:0][2:0]                      queued_q;
-  logic [NUM_PATCHES-1:0][QUEUED_STREAMS-1:0][7:0]  queue_rounds_q;
+  logic [NUM_PATCHES-1:0][QUEUE_ENTRIES-1:0][7:0]   queue_rounds_q;
   logic [NUM_PATCHES-1:0]                           newest_ended_q;
   logic [NUM_PATCHES-1:0][7:0]                      newest_rounds_q;
 
@@ -447,7 +450,7 @@ module wfu_sched
         logic                                 ended;
         logic [7:0]                           rounds;
         logic [2:0]                           queued;
-        logic [QUEUED_STREAMS-1:0][7:0]       queue_rounds;
+        logic [QUEUE_ENTRIES-1:0][7:0]        queue_rounds;
         logic                                 newest_ended;
         logic [7:0]                           newest_rounds;
 
@@ -488,7 +491,7 @@ module wfu_sched
           active = queued != 3'd0;
           ended = queued == 3'd1 ? newest_ended : 1'b1;
           rounds = queued == 3'd1 ? newest_rounds : queue_rounds[0];
-          for (int q = 0; q < QUEUED_STREAMS - 1; q++)
+          for (int q = 0; q < QUEUE_ENTRIES - 1; q++)
             queue_rounds[q] = queue_rounds[q + 1];
           if (queued != 3'd0)
             queued = queued - 3'd1;
@@ -501,7 +504,7 @@ module wfu_sched
           rounds = 8'd1;
         end
         else if (stored && store_first) begin
-          for (int q = 0; q < QUEUED_STREAMS; q++) begin
+          for (int q = 0; q < QUEUE_ENTRIES; q++) begin
             if (queued == 3'(q + 1))
               queue_rounds[q] = newest_rounds;
           end
