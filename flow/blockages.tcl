@@ -12,12 +12,15 @@ create_blockage -region [list [expr {($x0 + $x1) / 2}] $y0 $x1 [expr {$y0 + $pla
 # the read buses converge here and the M5 strap vias take M4 tracks, so global routing
 # overflowed at full density, under the banks and where the read data leaves the pins;
 # partial blockages spread the select trees and the read registers
-# a speed grade may reach the band further down (WFU_BAND_HEIGHT, um)
+# a speed grade may reach the band further down (WFU_BAND_HEIGHT, um) and start it under a bank
+# further west (WFU_BAND_WEST_BANK)
 set band_height $plan::band_height
 if {[info exists ::env(WFU_BAND_HEIGHT)]} { set band_height $::env(WFU_BAND_HEIGHT) }
+set band_west_bank 2
+if {[info exists ::env(WFU_BAND_WEST_BANK)]} { set band_west_bank $::env(WFU_BAND_WEST_BANK) }
 lassign [plan::size syndrome] master width height
 set band_top [dict get $places bank_row_bottom]
-set band_left [lindex [dict get $places syndrome 2] 0]
+set band_left [lindex [dict get $places syndrome $band_west_bank] 0]
 set band_right [expr {[lindex [dict get $places syndrome 5] 0] + $width}]
 create_blockage -region [list $band_left [expr {$band_top - $band_height}] $band_right $band_top] \
   -max_density $plan::band_density

@@ -16,3 +16,8 @@ export WFU_BASE_PINS        = $(WFU_ROOT)/build/wfu/results/asap7/wfu/base/3_2_p
 # the speed grade's global route overflowed by one track on three edges at x 99 and 110 um,
 # y 55 to 60 um, just below the band, among the row crossbar's nets (run r12)
 export WFU_BAND_HEIGHT = 24
+
+# the band starts under syndrome bank 1, not 2: with the mended scheduler the speed grade's global
+# route overflowed on two horizontal edges at x 45 um, y 65 um, among the row crossbar's nets,
+# where the cells that the band spreads crowd against its west end
+export WFU_BAND_WEST_BANK = 1
