@@ -37,18 +37,20 @@ signoff-early: $(WFU_PLACED_DEF)
 # release: both revisions, the speed grade and the compact derivative from the repository, their
 # hand-off views, which the sign-off compares with the committed ones, the whole sign-off of each
 # level, the project's own checks of the four routed layouts, then the release bars of the four
-# levels; a level's whole run and its release run read the same layout. A failed project check
-# does not stop the release bars, but fails the target at the end.
+# levels; a level's whole run and its release run read the same layout. A failed run or project
+# check does not stop the rest, but fails the target at the end. SIGNOFF_RECORD=--record writes the
+# whole runs' figures to runs/signoff.csv, which the release runs then compare with.
 SIGNOFF_CORES ?= 8
+SIGNOFF_RECORD ?=
+SIGNOFF_CONFIGS := $(CONFIG) $(ECO_CONFIG) $(WFU_1G_CONFIG) $(WFU_COMPACT_CONFIG)
 signoff: final eco-revision wfu_1g-final wfu_compact-final views
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run $(WFU_1G_CONFIG) -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run $(WFU_COMPACT_CONFIG) -j $(SIGNOFF_CORES)
-	rm -f build/project_checks.failed
-	$(MAKE) --no-print-directory -k project-checks || touch build/project_checks.failed
-	$(MAKE) --no-print-directory release
-	@test ! -f build/project_checks.failed || { echo "FAIL project-checks: see the output above"; exit 1; }
+	rm -f build/signoff.failed
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || echo "whole $$config" >> build/signoff.failed; \
+	done
+	$(MAKE) --no-print-directory -k project-checks || echo "project-checks" >> build/signoff.failed
+	$(MAKE) --no-print-directory release || echo "release" >> build/signoff.failed
+	@test ! -s build/signoff.failed || { echo "FAIL $$(paste -sd, build/signoff.failed): see the output above"; exit 1; }
 
 project-checks: routed-checks routed-checks-selftest equivalence eco-checks eco-equivalence wfu_1g-checks \
   wfu_compact-checks views-correlation views-correlation-selftest clock-cells-check clock-cells-check-selftest
@@ -72,10 +74,10 @@ clock-cells-check-selftest:
 	@echo "PASS the clock-cell check fails on a layout with a clock inverter on a data net"
 
 release:
-	$(SIGNOFF) run $(CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/wfu_release
-	$(SIGNOFF) run $(ECO_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/wfu_eco_release
-	$(SIGNOFF) run $(WFU_1G_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/wfu_1g_release
-	$(SIGNOFF) run $(WFU_COMPACT_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff/wfu_compact_release
+	@failed=0; for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run $$config --release -j $(SIGNOFF_CORES) --out build/signoff/$$(basename $$config .toml)_release \
+	    || failed=1; \
+	done; exit $$failed
 
 # the project's own checks of the routed block
 routed-checks: clock-check utilization-check vt-check
