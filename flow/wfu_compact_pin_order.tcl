@@ -102,10 +102,13 @@ foreach sequence [split $::env(WFU_PIN_ORDER) {;}] {
 }
 
 # north edge: the pin placer keeps off the M5 straps
+# the placer excludes pin centres, so each interval also takes half a pin's width
+set north_layer [[[ord::get_db] getTech] findLayer M5]
+set reach [expr {$::strap_clearance + ([$north_layer getWidth] + 1) / 2}]
 set excluded 0
-foreach strap [supply_intervals [[[ord::get_db] getTech] findLayer M5] north] {
+foreach strap [supply_intervals $north_layer north] {
   lassign $strap s0 s1
-  append ::env(PLACE_PINS_ARGS) [format " -exclude top:%.3f-%.3f" [um [expr {$s0 - $::strap_clearance}]] [um [expr {$s1 + $::strap_clearance}]]]
+  append ::env(PLACE_PINS_ARGS) [format " -exclude top:%.3f-%.3f" [um [expr {$s0 - $reach}]] [um [expr {$s1 + $reach}]]]
   incr excluded
 }
 puts "pins: $excluded M5 supply shapes at the north edge kept clear"
