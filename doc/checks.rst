@@ -26,7 +26,7 @@ to ``scan_out[c]``. Repair may add buffers and inverters between the flops.
 =======  ============  ============================
 Chains   Clock         Length in the current layout
 =======  ============  ============================
-0 to 15  ``core_clk``  692 or 693 flops (run r30)
+0 to 15  ``core_clk``  688 or 689 flops (run r34)
 16       ``fab_clk``   67 flops
 =======  ============  ============================
 
@@ -99,8 +99,8 @@ chain 16 exchange their clocks             each chain. Pass 1 passes, pass 2
 
 Result on the placed netlist of run r06, on release 1.0's RTL, run
 ``scan_place``: 10,651 scan flops, all on a chain, and every chain passes the
-trace and all three passes. The layouts of run r30 carry 11,147 on the same
-17 chains, and their routed netlists pass the same check (run r32). The inverters
+trace and all three passes. The layouts of run r34 carry 11,083 on the same
+17 chains, and their routed netlists pass the same check in that run. The inverters
 column counts the inverting cells on the path other than the flops, and the
 ``scan_out`` column gives its polarity against ``scan_in``.
 
@@ -219,33 +219,33 @@ sinks. It lists the arrival at each SRAM clock pin.
 
 ``make routed-checks-selftest`` runs each check with its bound below the
 figure that the routed block measures and passes only if every one of them
-fails with a FAIL line. On the layout of run r30 it reported (run r32):
+fails with a FAIL line. In run r34 it reported:
 
 .. code-block:: text
 
-   ok   clock-check:CLOCK_MAX_SKEW_PS=20: FAIL skew 26.6 ps is over 20 ps
-   ok   clock-check:CLOCK_MAX_INSERTION_PS=200: FAIL insertion 267.5 ps is over 200 ps
-   ok   utilization-check:MAX_UTIL_PCT=50: FAIL utilization 55.7% is over 50%
-   ok   vt-check:MAX_SLVT_PCT=1: FAIL SLVT share 3.3% is over 1%
+   ok   clock-check:CLOCK_MAX_SKEW_PS=20: FAIL skew 23.2 ps is over 20 ps
+   ok   clock-check:CLOCK_MAX_INSERTION_PS=200: FAIL insertion 259.0 ps is over 200 ps
+   ok   utilization-check:MAX_UTIL_PCT=50: FAIL utilization 55.5% is over 50%
+   ok   vt-check:MAX_SLVT_PCT=1: FAIL SLVT share 2.4% is over 1%
    PASS routed-checks self-test
 
-Results on the layout of run r30 (run r32):
+Results in run r34:
 
 ==============================  ==================================  ======
 Check                           Figure                              Result
 ==============================  ==================================  ======
-Clock tree, slow corner         insertion 240.9 to 267.5 ps,        pass
-                                skew 26.6 ps, SRAM pins 243.8 to
-                                267.5 ps
-Clock tree, fast corner         insertion 138.2 to 164.0 ps,        pass
-                                skew 25.8 ps, SRAM pins 145.1 to
-                                164.0 ps
-Utilization                     63,177 cells, 9,297 um², macros     pass
+Clock tree, slow corner         insertion 235.8 to 259.0 ps,        pass
+                                skew 23.2 ps, SRAM pins 243.2 to
+                                259.0 ps
+Clock tree, fast corner         insertion 140.0 to 159.9 ps,        pass
+                                skew 19.9 ps, SRAM pins 145.4 to
+                                159.9 ps
+Utilization                     62,809 cells, 9,220 um², macros     pass
                                 15,449 um², core 266.65 x 166.59
-                                um: 55.7%
-SLVT share                      2,055 of 63,177 cells, 3.3%         pass
-                                (LVT 4.9%, RVT 91.8%)
-Scan shift, routed netlist      17 chains, 1,450 cycles a pass,     pass
+                                um: 55.5%
+SLVT share                      1,513 of 62,809 cells, 2.4%         pass
+                                (LVT 4.6%, RVT 93.0%)
+Scan shift, routed netlist      17 chains, 1,442 cycles a pass,     pass
                                 every chain in all three passes
 ==============================  ==================================  ======
 

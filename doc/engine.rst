@@ -238,7 +238,7 @@ in directed simulation. Under shared banks the row port served three other
 busy engines in turn and the boundary bank accepted a request in 40% of the
 cycles. A window of a detector that fires in every round fills its 32
 entries with a chain that matches one pair a sweep. Such windows take up to
-562 cycles in the bench's workload of run r31, as the chains of its
+562 cycles in the bench's workload of run r34, as the chains of its
 ``worst`` run do. Every bound stays under the 1,200 cycles of the interface
 specification.
 

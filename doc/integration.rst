@@ -53,15 +53,15 @@ delay, which the ECO leaves untouched.
 ==============================  ===========================  ===================
 Core clock at the registers     Slow corner                  Fast corner
 ==============================  ===========================  ===================
-mean insertion                  237 ps                       144 ps
-range, registers and SRAM       241 to 268 ps                138 to 164 ps
+mean insertion                  233 ps                       143 ps
+range, registers and SRAM       236 to 259 ps                140 to 160 ps
 clock pins
-skew                            24 ps (27 ps with SRAMs)     26 ps
+skew                            20 ps (23 ps with SRAMs)     20 ps
 ==============================  ===========================  ===================
 
-The means and the register skew are the sign-off's figures of run r31 (the
+The means and the register skew are the sign-off's figures of run r34 (the
 fast-corner mean is its port-skew reference), and the ranges are the routed
-clock check's on the same layouts (run r32). Both revisions give the same
+clock check's in the same run. Both revisions give the same
 figures. The specification allows 350 ps
 of insertion and 80 ps of skew.
 
@@ -84,12 +84,12 @@ AHB-Lite, ``irq``   1,000 ps (50%) each way in the   unchanged
 
 Every input is also held for hold checks at a minimum input delay of 0 ps,
 that is, an input may change at the mean clock arrival but not before. The
-block's worst hold slack at the fast corner is +9.6 ps in both revisions
-(run r31), and every input path has at least that much, so a parent path of
--9.6 ps or more into any input is safe, in practice any path with a flop and
-a wire. On the flow's extraction the ingest inputs have 28.8 ps and
-``cor_ready`` 54.1 ps in the ECO revision (41.8 ps in the base), from the
-ECO change report of run r30. The scan inputs were not timed one by one on
+block's worst hold slack at the fast corner is +9.2 ps in both revisions
+(run r34), and every input path has at least that much, so a parent path of
+-9.2 ps or more into any input is safe, in practice any path with a flop and
+a wire. On the flow's extraction the ingest inputs have 17.4 ps and
+``cor_ready`` 33.4 ps in the ECO revision (23.8 ps in the base), from the
+ECO revision's report of run r33. The scan inputs were not timed one by one on
 these layouts.
 
 Resets
@@ -122,7 +122,7 @@ Power
 The block is fed through its M9 block pins. The grid is sized for about
 80 mW at the typical corner, of which the 16 SRAMs draw about 60 mW with the
 specification's macro powers added. The block's own static drop is 1.02% of
-the supply on VDD and 0.92% on VSS in both revisions (run r31,
+the supply on VDD and 0.92% on VSS in both revisions (run r34,
 7.15 mV worst at a boundary bank), fed at its M9 pins. A parent's drop to those pins adds to it, so the
 parent keeps its share within the remaining 1.98% of the 3% limit.
 
@@ -150,28 +150,28 @@ AHB-Lite, ``irq``   1,000 ps (50%) each way in the 2.0 ns fabric
                     period, as in the base
 ==================  ===============================================
 
-Every path of the speed grade keeps at least +39.6 ps of setup slack at
-the slow corner (run r31), the ingest inputs at 550 ps outside among them,
+Every path of the speed grade keeps at least +60.0 ps of setup slack at
+the slow corner (run r34), the ingest inputs at 550 ps outside among them,
 so the aggregator's side has no more than 550 ps.
 
 ==============================  ===========================  ===================
 Core clock at the registers     Slow corner                  Fast corner
 ==============================  ===========================  ===================
-mean insertion                  252 ps                       152 ps
-range, registers and SRAM       252 to 283 ps                145 to 173 ps
+mean insertion                  240 ps                       146 ps
+range, registers and SRAM       239 to 266 ps                139 to 163 ps
 clock pins
-skew                            31 ps (31 ps with SRAMs)     28 ps
+skew                            26 ps (27 ps with SRAMs)     24 ps
 ==============================  ===========================  ===================
 
-The means and the register skew are the sign-off's figures of run r31, and
-the ranges the routed clock check's on the same layout (run r32). A parent
-that runs the speed grade balances its trees to 252 ps at the slow corner,
-15 ps later than for the base. Hold at the inputs is held at a minimum
-input delay of 0 ps, as in the base; no path of the speed grade has less
-than +8.9 ps of hold slack at the fast corner (run r31).
+The means and the register skew are the sign-off's figures of run r34, and
+the ranges the routed clock check's in the same run. A parent that runs the
+speed grade balances its trees to 240 ps at the slow corner, 7 ps later
+than for the base. Hold at the inputs is held at a minimum input delay of
+0 ps, as in the base; no path of the speed grade has less than +10.0 ps of
+hold slack at the fast corner (run r34).
 
 The speed grade draws 79.7 mW on the workload at the typical corner (run
-r31), of which 69.1 mW is the specification's SRAM estimate, and its static
+r34), of which 69.1 mW is the specification's SRAM estimate, and its static
 drop is 1.10% on VDD and 0.99% on VSS at the M9 pins. A parent's drop to those
 pins adds to it, so the parent keeps its share within the remaining 1.90% of
 the 3% limit for the speed grade.
@@ -200,7 +200,7 @@ AHB-Lite, ``irq``,  north edge, M5, x 117.5 to 208.7
 fabric clock and
 reset
 ``core_clk``        north edge, M5, x 107.5
-scan, core reset    north edge, M5, x 16.3 to 97.5
+scan, core reset    north edge, M5, x 18.8 to 97.5
 supplies            M9 block pins (VDD, VSS)
 ==================  ===============================================
 
@@ -219,19 +219,19 @@ AHB-Lite and ``irq`` 1,000 ps each way.
 ==============================  ===========================  ===================
 Core clock at the registers     Slow corner                  Fast corner
 ==============================  ===========================  ===================
-mean insertion                  232 ps                       141 ps
-range, registers and SRAM       235 to 253 ps                137 to 153 ps
+mean insertion                  232 ps                       140 ps
+range, registers and SRAM       234 to 262 ps                135 to 161 ps
 clock pins
-skew                            21 ps (18 ps with SRAMs)     17 ps
+skew                            29 ps (28 ps with SRAMs)     26 ps
 ==============================  ===========================  ===================
 
-The means and the register skew are the sign-off's figures of run r31, the
-ranges the routed clock check's on the same layout (run r32). The insertion
-is 5 ps below the base's, so a parent that builds both balances each to its
-own figure (232 ps and 237 ps at the slow corner).
+The means and the register skew are the sign-off's figures of run r34, the
+ranges the routed clock check's in the same run. The insertion is 1 ps below
+the base's, so a parent that builds both balances each to its own figure
+(232 ps and 233 ps at the slow corner).
 
-The derivative draws 74.3 mW on the workload at the typical corner (run
-r31), about as the base does. Its static drop is 0.83% on VDD and 0.82% on VSS at
+The derivative draws 74.4 mW on the workload at the typical corner (run
+r34), about as the base does. Its static drop is 0.83% on VDD and 0.81% on VSS at
 the M9 pins, worst at the boundary banks, so the parent keeps its share
 within the remaining 2.17% of the 3% limit. Its grid's straps stand at
 other offsets than the base's, and its M9 block pins with them.
@@ -359,19 +359,19 @@ a slack fails the check.
 Difference, view minus block   Bound       Mechanism
 =============================  ==========  ===========================================
 tighter, a check that the      5 ps        The model's own arcs. Measured up to
-model writes                               0.84 ps (run r32).
+model writes                               0.79 ps (run r34).
 tighter, a spliced             19 ps       The ideal-clock model looks the capture
 ideal-clock check                          register's setup time up at a clock slew of
                                            zero, the block at the slew of its tree.
-                                           The flops' tables give up to 18.91 ps
+                                           The flops' tables give up to 18.70 ps
                                            between zero and the runs' largest
-                                           clock-pin slew (47.60 ps at the slow
+                                           clock-pin slew (46.83 ps at the slow
                                            corner). ``make views-correlation``
                                            derives this again from each run's slews
                                            and fails if it exceeds the bound.
-                                           Measured up to 12.64 ps.
+                                           Measured up to 14.32 ps.
 looser, any row                0.3 ps      A looser view hides a miss from the parent.
-                                           Measured up to 0.28 ps.
+                                           Measured up to 0.22 ps.
 =============================  ==========  ===========================================
 
 Ideal clocks on the block side, with the parent's numeric port delays,
@@ -387,32 +387,31 @@ pin is held at 1, so the registers behind the gates would be untimed on the
 block side. The block side therefore holds the flops' SE pins at the mode's
 value and leaves the gates' SE pins free.
 
-Every row of the 24 runs agreed in run r32 (commit 264afd7's bound, the
-layouts of run r30 and their views). The differences over all builds, modes
-and corners, in ps:
+Every row of the 24 runs agreed in run r34. The differences over all
+builds, modes and corners, in ps:
 
 =====================  ================  ================
 Row                    Setup             Hold
 =====================  ================  ================
-ingest                 -0.06 to +0.06    -0.14 to +0.08
-``ing_ready``          -0.84 to +0.28    -0.46 to +0.08
-correction             -0.67 to +0.16    -0.07 to +0.07
-AHB-Lite               -0.07 to +0.02    -0.02 to +0.02
-``irq``                -0.16 to -0.03    -0.08 to +0.01
-scan                   -0.04 to +0.11    -0.13 to +0.09
-resets                 -0.13 to +0.07    -0.02 to +0.11
-spliced ``core_rst_n``  -12.64 to -3.50   none
-spliced ``fab_rst_n``   -11.76 to -5.00   none
-spliced ``scan_en``     -6.32 to -1.09    none
+ingest                 -0.02 to +0.08    -0.08 to +0.17
+``ing_ready``          -0.56 to +0.22    -0.29 to +0.12
+correction             -0.79 to +0.10    -0.06 to +0.08
+AHB-Lite               -0.09 to +0.04    -0.05 to +0.02
+``irq``                -0.19 to +0.04    -0.22 to +0.01
+scan                   +0.00 to +0.14    -0.06 to +0.03
+resets                 -0.15 to +0.08    -0.04 to +0.04
+spliced ``core_rst_n``  -12.42 to -3.06   none
+spliced ``fab_rst_n``   -14.32 to -4.34   none
+spliced ``scan_en``     -7.10 to -1.21    none
 =====================  ================  ================
 
 The check runs at the views' own condition, with no input transition at the
 ports. A probe with 30 ps at every input, between two index points of the
-model, read three rows more than 0.3 ps looser on the layouts of run r30
-(run r32): the ECO revision's correction outputs 0.54 ps at the typical
-corner, and the speed grade's scan ports 0.34 ps (slow) and 0.39 ps (fast,
-shift mode). A parent that drives the ports with a real slew should allow
-about 0.6 ps of optimism in the views.
+model, read six rows more than 0.3 ps looser on the layouts of run r34, all
+on scan ports: the speed grade's in functional mode, up to 0.35 ps at the
+slow corner, and the other three levels' in shift mode at the fast corner,
+0.33 ps. A parent that drives the ports with a real slew should allow about
+0.4 ps of optimism in the views.
 
 ``make views-correlation-selftest`` reads the base's fast functional view in
 place of its slow one and must fail on that run. It then sets one view
@@ -428,5 +427,5 @@ The kit's clock inverters (``CKINVDC*``) belong to the clock tree. On a data
 net such a cell has a high input capacitance, and it can mislead a trace
 that stops at clock cells. The flow puts them on the don't-use list, and
 ``make clock-cells-check`` holds every layout to none on data nets. The
-layouts of run r30 have none (the layouts of release 1.4 carried 37 in the
+layouts of run r34 have none (the layouts of release 1.4 carried 37 in the
 compact derivative and one in the speed grade, placed by signal repair).

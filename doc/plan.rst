@@ -50,7 +50,7 @@ macros.
 The planned size is 50,000 cells, and the specification's limits set
 ``cells`` to that figure. The sign-off's size check allows synthesis up to
 1.5 times the setting, 75,000 cells. Synthesis at ``NUM_ENGINES`` = 4 gives
-54,281 cells (run r31), 2,432 more than before the scheduler's stream queues.
+54,407 cells (run r34).
 
 Memories
 --------
@@ -234,8 +234,8 @@ clock buffers, and is held to at most 25% of the cells.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands since commit 4380b7b, with the outline above.
-The whole sign-off runs r03 to r06 on the full-size block called for no RTL
+The RTL was frozen at commit 4380b7b, with the outline above, and stands as
+of commit 330abb3 after the changes that the release notes list. The whole sign-off runs r03 to r06 on the full-size block called for no RTL
 change. Their misses were in the layout flow (the SRAM clock hookup, a scan
 chain that ended on a synchronizer, clock slew) and in the sign-off
 configuration, and every review finding had landed. After the freeze an RTL

@@ -260,7 +260,7 @@ cases (``worst: largest cycle field under boundary bank contention``). It is
 294 in the logs of the sign-off's bench and of ``make bench-assertions``,
 against 562 for the rest of the run. The sign-off takes
 ``bench_window_cycles`` and ``bench_stall_cycles`` from ``workload`` and
-``bench_max_cycles`` from all twelve runs. In run r31 they are 562, 0 and
+``bench_max_cycles`` from all twelve runs. In run r33 they are 562, 0 and
 562: the workload's noisy-detector windows reach the same 562 cycles as the
 chains of ``worst``.
 
@@ -835,7 +835,7 @@ from reset.
 Mutants
 -------
 
-The whole sign-off of the base in run r31 (commit 2d7c0dc) gave the figures
+The whole sign-off of the base in run r33 (commit f31ecb4) gave the figures
 below.
 
 ==============================  ======================================
@@ -846,24 +846,32 @@ Figure                          Value
 ``bench_max_cycles``            562
 Mutants over all modules        30 of 30 caught (bar 26), 1 more set
                                 aside and redrawn
-Mutants in control logic        16 of 20 caught (bar 14), 2 more
-                                replaced as equivalent and 1 set
+Mutants in control logic        18 of 20 caught (bar 14), 2 more
+                                replaced as equivalent and 2 set
                                 aside
 Line and branch coverage        100% (1,151 lines) and 100% (437
                                 branches)
-Run time of the mutant check    831 s on 12 cores
+Run time of the mutant check    780 s on 14 cores
 ==============================  ======================================
 
-Four mutants survive. Two lie in the scheduler's stream queues and change
-nothing that an input sequence can reach; the other two are the survivors of
-earlier draws in the boundary bank and the row crossbar. The sign-off
-simulates each mutant in a flattened model of the unit, where only the ports
-and the macro pins are left, and the bench may look at neither the macro pins
-nor anything inside the design. None of the four changes an output in a way
-that the specification fixes, so no check of the sign-off's bench can catch
-them, and its mutant check counts them as survivors. Each is covered as the
-table says. The matcher mutant of earlier draws, which the proof of section
-Matcher proof shows equivalent, is not in this draw.
+Two mutants survive, both of earlier draws, in the boundary bank and the row
+crossbar. The sign-off simulates each mutant in a flattened model of the
+unit, where only the ports and the macro pins are left, and the bench may
+look at neither the macro pins nor anything inside the design. Neither
+survivor changes an output in a way that the specification fixes, so no
+check of the sign-off's bench can catch them, and its mutant check counts
+them as survivors. Each is covered as the table says. The matcher mutant of
+earlier draws, which the proof of section Matcher proof shows equivalent, is
+not in this draw.
+
+The stream queue's store condition (``queued == 3'(q + 1)`` stuck at 0) is
+drawn again and is caught by ``cor_hold``, because every entry of the queue
+can now be written. The sign-off sets aside ``stored && store_first &&
+!active`` stuck at 0 in the logic of ``newest_rounds_q`` by its own rule and
+draws another in its place. That mutant would set the round count of the
+newest queued stream to 1 only while a stream is queued, and the first
+stream to be queued sets it to 1 again, so it changes nothing that an input
+sequence can reach. The argument is not a proof.
 
 .. list-table::
    :header-rows: 1
@@ -872,20 +880,6 @@ Matcher proof shows equivalent, is not in this draw.
    * - Mutant
      - Effect
      - Covered by
-   * - ``wfu_sched``: ``stored && store_first && !active`` stuck at 0 in the
-       logic of ``newest_rounds_q``
-     - None. A first round stored while its patch has no stream sets the
-       round count of the newest queued stream to 1. That count is read only
-       while a stream is queued, and the first stream to be queued sets it
-       to 1 again. The argument is not a proof.
-     - none; equivalent by argument
-   * - ``wfu_sched``: the write of queue entry 5 stuck off
-     - None. Entry 5 is written only when a stream starts with six streams
-       already queued behind the current one, and the ingest holds such a
-       first beat while seven streams of the patch wait. Entry 5 is never
-       written, so its 8 registers per patch are dead. The argument rests on
-       the ingest's count and is not a proof.
-     - none; equivalent by argument
    * - ``wfu_boundary_bank``, bank 2: ``enable_q`` stuck at 1
      - Only the macro pins change. While the bank is idle the SRAM repeats
        the last access that the bank registered, because the address, write
@@ -933,6 +927,11 @@ Survivors of earlier draws and of a first run on this RTL that are now caught:
    * - Mutant
      - Run
      - Case that catches it
+   * - ``wfu_sched``: the store of a queue entry (``queued == 3'(q + 1)``)
+       stuck at 0
+     - ``cor_hold``
+     - seven streams of every patch in turn with dispatch stopped; in
+       release 1.5 the draw fell on entry 5, which no input reached
    * - ``wfu_sched``: bit 0 of queue entry 2's round count stuck at 1
      - ``cor_hold``
      - eight streams of every patch in turn with dispatch stopped; with the
@@ -988,10 +987,9 @@ Not covered
   weakness of the sign-off's bench, because it changes only the macro pins.
   The assertion run checks the enable rule of all sixteen SRAMs and catches
   that mutant.
-* The two scheduler survivors, which are equivalent to the RTL by argument
-  only. No proof of the ingest's stream count against the scheduler's queue
-  is written, and queue entry 5, which is never written, is kept in the
-  design.
+* The scheduler's ``newest_rounds_q`` mutant, which the sign-off sets aside
+  and which is equivalent to the RTL by argument only. No proof of the
+  ingest's stream count against the scheduler's queue is written.
 * The matcher survivor of earlier draws, which is equivalent to the RTL. The
   k-induction proof of section Matcher proof shows that no input sequence
   reaches the state where it would differ.
