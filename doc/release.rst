@@ -1,3 +1,82 @@
+Release 1.6
+===========
+
+Release 1.6 sizes the scheduler's stream queue to the entries that can be
+written and signs off the four builds by one ``make signoff`` from a clean
+checkout (run r34). The newest queued stream counts its rounds in a register
+of its own, and the ingest holds a first beat while seven streams of its
+patch wait, so at most five ended streams stand in the queue. The queue now
+has five entries per patch (commit 330abb3, the RTL freeze), and the 64
+registers of the sixth, which no input reached, are gone with their
+multiplexers and reset. The ports behave exactly as in release 1.5, and the
+bench's figures are unchanged.
+
+* The four layouts were built again. The speed grade's crossbar band starts
+  one bank further west, because global routing overflowed on two edges at
+  its west end (run r33). The ECO revision was made again by its script on
+  the new base.
+* The compact derivative's north pins keep their clearance from the M5
+  straps at the pin's edge, not its centre, and the routed-database ECO
+  stage uses only the flow's allowed cells. Both faults showed on the
+  derivative only (run r33).
+* ``make signoff`` runs every level, the project's checks and the release
+  bars to the end and then lists what failed, and ``SIGNOFF_RECORD=--record``
+  lets its whole runs write ``runs/signoff.csv``.
+
+Release run
+-----------
+
+The figures of release 1.6 come from run r34, ``make signoff
+SIGNOFF_CORES=14 SIGNOFF_RECORD=--record`` from a clean checkout of commit
+11efcc8 with an empty build folder. It rebuilt the four builds and their
+views, ran the whole sign-off of the four levels, which wrote
+``runs/signoff.csv``, the project's checks and the release bars, in
+3 h 31 min, and exited 0. The views that it rebuilt equal the committed ones,
+file for file. The commits after 11efcc8 change documents, pictures, run
+records and ``runs/signoff.csv`` only.
+
+=====================  ===============  ===============  ===============  ===============
+Run                    ``wfu``          ``wfu_eco``      ``wfu_1g``       ``wfu_compact``
+=====================  ===============  ===============  ===============  ===============
+whole sign-off         SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,
+                       30               31               31               30
+``--release``          SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,
+                       31               32               32               31
+project checks         pass             pass             pass             pass
+=====================  ===============  ===============  ===============  ===============
+
+Not applicable: antenna (the kit has no antenna rules) and levels on every
+level, and frozen on ``wfu`` and ``wfu_compact``; record in the whole runs,
+which wrote the figures, and passed against them under ``--release``.
+``rebuilt`` passed 7 of 7 on each level and ``faults`` 3 of 3. The CI
+command passed on a clean clone of commit 11efcc8 with an empty HOME in
+31 min 17 s, beside the sign-off run.
+
+Listed misses and weaknesses
+----------------------------
+
+No limit of the specification is missed, no project check misses, and the
+pending list is empty. The weaknesses of release 1.5 hold, with these
+changes:
+
+* The stream queue keeps no register that no input reaches.
+* Two mutants survive, the boundary-bank enable and row-crossbar order
+  mutants of earlier draws, covered by assertions. The sign-off sets aside
+  a scheduler mutant in the logic of ``newest_rounds_q``, which is
+  equivalent by argument only (the verification document, section
+  Mutants).
+* The ECO revision's worst path, from the core reset synchronizer through
+  the reset buffer tree to ``cor_valid``, has +23.3 ps at the sign-off,
+  against +140.9 ps in release 1.5. The ECO script's own report, with both
+  corners loaded in one session, reads it 4.6 ps short, so that report is
+  no sign-off figure for this path.
+* Between the model's index points, at a 30 ps input transition, the views
+  read up to 0.35 ps looser than the block, in six rows, all on scan ports
+  (a probe on run r34's layouts), where release 1.5's read up to 0.54 ps
+  on the ECO revision's correction outputs.
+* The layouts and the sign-off of this release come from one clean-checkout
+  ``make signoff``.
+
 Release 1.5
 ===========
 

@@ -43,6 +43,9 @@ r30    5882dff  GDS [17]        +32.3     0      +8.5       0         0      n/a
 r31    c3c5b73  GDS, sign-off   +49.6     0      +9.6       0         0      9,297 um²
                 [18]
 r32    264afd7  release [19]    +49.6     0      +9.6       0         0      9,297 um²
+r33    f31ecb4  GDS, sign-off   +90.2     0      +9.2       0         0      9,220 um²
+                [20]
+r34    11efcc8  release [21]    +90.2     0      +9.2       0         0      9,220 um²
 =====  =======  ==============  ========  =====  =========  ========  =====  ==========
 
 [1] Before the clock tree, with ideal clocks. [2] An earlier netlist of the datapath, with the
@@ -73,6 +76,13 @@ a draft of the queue that overflowed global routing. [18] The whole sign-off of 
 with ``--record``, after the ECO stage's port buffer on the speed grade (commit 016ddb6); the
 figures are the base's. [19] The project's checks and the release bars of the four levels on run
 r31's layouts, in the working folder.
+[20] The four layouts on the RTL with the five-entry stream queue (commit 330abb3), built in the
+working folder, the speed grade after two overflowing edges at the first attempt; then ``make
+signoff`` from a clean checkout, stopped after the whole runs of ``wfu`` and ``wfu_eco`` had
+passed, when the CI command failed the compact derivative's floorplan check. The figures are the
+base's at sign-off. [21] ``make signoff`` from a clean checkout with the whole runs recording:
+the four builds, their views, the whole sign-off, the project's checks and the release bars; the
+figures are the base's.
 
 Run r08 is the ECO revision (``wfu_eco``) on the routed base of r07.
 Runs r10 to r13 are the 1 GHz speed grade (``wfu_1g``, core clock at 1.000 ns). Run r11's
@@ -85,4 +95,4 @@ its whole sign-off, r24 with ``--record``.
 Records: :doc:`r03`, :doc:`r05` (with r04), :doc:`r06`, :doc:`r07`, :doc:`r08`, :doc:`r09`,
 :doc:`r11` (with r10), :doc:`r12`, :doc:`r13`, :doc:`r14`, :doc:`r15`, :doc:`r16` (with r17),
 :doc:`r21` (with r18 to r20), :doc:`r24` (with r22, r23 and r25), :doc:`r26`, :doc:`r27` (with
-r28), :doc:`r29`, :doc:`r30`, :doc:`r31`, :doc:`r32`.
+r28), :doc:`r29`, :doc:`r30`, :doc:`r31`, :doc:`r32`, :doc:`r33`, :doc:`r34`.
