@@ -148,3 +148,7 @@ on scan ports, up to 0.35 ps:
 
 It is a probe, not a check. ``make wfu_1g-floorplan-check`` in the working
 folder on the same speed-grade layout gave a starting utilization of 54.5%.
+
+The CI command passed again on a clean clone of commit 84573b5, which adds
+only documents, pictures, run records and ``runs/signoff.csv``, in
+18 min 47 s.
